@@ -164,3 +164,130 @@ The readout takes port A of a bank in a cycle that no lane uses.  After 16
 cycles without one it holds ``op_ready`` low for one cycle and takes that
 cycle.  Clears use port B in every cycle in which no lane write reaches that
 bank, so a new-packet clear runs beside the combine of other processes.
+
+Resets
+------
+
+Each clock has its own reset synchronizer (``rst_sync``), which asserts its
+domain's reset at once and releases it two cycles after the port rises.  In
+scan shift ``test_mode`` bypasses the synchronizer to the raw port.
+
+No flop is reset asynchronously by another domain's reset.  State that two
+domains share is cleared synchronously instead.  Each domain that shares
+state takes a two-stage synchronized copy (``sync_2ff``) of every raw reset
+involved, and while any copy shows reset it blocks its side of the transfer
+and clears its own half of the shared state on its own clock.  It stays
+blocked for four of its cycles after the copies clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shared state
+     - domains
+     - resets seen
+   * - FIFO pointers, Gray copies and their synchronizers
+     - ``clk_dmd``, ``clk_core``
+     - ``rst_dmd_n``, ``rst_core_n``
+   * - register request and acknowledge toggles, held address and data
+     - ``clk_cfg``, ``clk_core``
+     - ``rst_cfg_n``, ``rst_core_n``
+
+A synchronized copy reaches its domain within three cycles, so a reset held
+for eight cycles of the slowest clock it reaches is seen in every domain
+before it ends, and the shared state on both sides is cleared before either
+side leaves its hold-off.  The minimum lengths in the interface
+specification follow from this.
+
+Descriptors and subpackets carry an 8-bit sequence number, so that a reset of
+one domain, which loses FIFO words or queued descriptors but not both, cannot
+shift the pairing of later subpackets.
+
+Clocks and skew schedule
+------------------------
+
+``clk_core`` and ``clk_cfg`` enter in the north gap between banks 1 and 2,
+``clk_dmd`` on the west edge beside the demodulator pins.  Each clock is
+built as a trunk to the centre and a balanced tree to the registers, and the
+``clk_cfg`` tree is balanced to the same insertion delay as ``clk_core``
+because the two are timed as related clocks.  Insertion delay is at most
+2.7 ns, scheduled offsets included, and the ``clk_core`` mean is held to
+2.2 ns at the slow corner.  Flops outside the schedule stay within 0.6 ns of
+each other.
+
+Offsets are made of buffer delay and scale with the corner, so each is
+planned at both corners.  The SRAM clock pins are disconnected before the
+tree is built and attached afterwards at a point of the tree with the
+planned arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - offset from the clock's mean, slow / fast
+     - path behind it
+   * - bank clock pins and FIFO port B
+     - -0.40 / -0.20 ns
+     - macro read (6.62 ns clock to output at the slow corner) into the
+       read-data register; also reduces the write port's input hold of about
+       1.0 ns on B_DIN and B_BM
+   * - FIFO port A clock pin
+     - -0.40 / -0.20 ns from the ``clk_dmd`` mean
+     - the same input hold on the write side
+   * - east output registers
+     - -0.30 / -0.15 ns
+     - the pin-referenced 65% output budget, at most 2.04 ns of insertion
+   * - ``dec_ready`` into the output registers' hold enable
+     - 0
+     - pin-referenced input hold, met with delay cells on that one net
+   * - long-code state register group
+     - 0 / 0
+     - one-cycle state loop, held at the mean
+   * - lane word registers
+     - 0 / 0
+     - one-cycle forwarding loop, held at the mean
+
+The values are first estimates.  The first clock tree gives the values that
+are finally planned, and every offset is then measured in extracted timing
+and held within 150 ps of this table.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+   * - macro read path
+     - 6.62 ns x 1.05 OCV + 0.35 ns register setup + 0.26 ns uncertainty =
+       7.56 ns, leaving 1.13 ns of the 8.70 ns period, about 1.5 ns with the
+       -0.40 ns offset
+   * - crossbar hop
+     - one full cycle for up to 1.5 mm of wire and a 4:1 or 8:1 multiplexer,
+       registered at both ends
+   * - east outputs
+     - 8.70 x 0.35 - 0.26 = 2.78 ns, or 2.65 ns after derate, for insertion,
+       clock to output (0.40 ns), the port buffer (0.18 ns) and the wire
+       (0.03 ns), so at most 2.04 ns of insertion at the east output
+       registers
+   * - ``dec_ready``
+     - setup 2.78 ns plus the capture insertion; hold needs the insertion
+       delay at the fast corner in delay cells
+   * - hold buffers
+     - under 8% of standard-cell area, about 40,000 um2 at 0.5 mm2; the
+       macros' write ports need about one delay cell a pin at the slow corner
+       even with the offset (about 600 pins, 10,000 um2)
+   * - sustained rate
+     - four values a cycle (460 Mvalue/s) against the demodulator's peak of
+       four values per ``clk_dmd`` cycle (315 Mvalue/s), so the FIFO only
+       absorbs bursts and descriptor gaps
+   * - new-packet clear
+     - each bank clears its 64 words of a process using port B in cycles
+       without a lane write; the lanes take four of the eight banks a cycle,
+       so a clear needs about 128 cycles against 512 for a combine of
+       L = 2048
+   * - hand-off
+     - a subpacket's last value waits for the FIFO words ahead of it (at most
+       512 cycles), the pipeline, the readouts queued ahead of its own (512
+       words each at most) and its own readout; with one readout ahead this is
+       about 1,600 cycles, against the limit of one slot (191,000 cycles)

@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by reviewers who had no part in it.  Each finding below was shown on a
+concrete case, and the plan was changed before the RTL was written.  A second
+review of the plan (S1 to S4) followed, and its changes are in the interface
+specification and the design plan.  Runs named in the last column are bench
+runs (``+test=NAME``), Murphi models (``make model``) or flow stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - N = 80 (J = 20, m = 2): lane 0 issues q = 0 (word 0) and, five cycles
+       later, q = 20 (word 0, another byte), whose read is sampled on the edge
+       where port B writes word 0.  The macro has no conflict handling, so
+       the read is undefined, and byte matching misses it.
+     - whole-word forwarding with a five-word history matched on v[13:2]
+     - ``forward`` with m = 2 and small J; the assertion in ``acc_bank`` that
+       port A never reads the word port B writes on the same edge; lane model
+   * - R2
+     - high
+     - the decoder drops ``dec_ready``; with a two-entry skid buffer the
+       reads already in flight lose two words, whose clears were issued
+     - readout buffer of at least eight words with a credit for each read
+     - ``backpressure``
+   * - R3
+     - high
+     - softer-handoff copies A and B of one subpacket of one user arrive back
+       to back; B, with no user switch, is descrambled from A's end state
+     - the long-code state is loaded at the start of every subpacket, and a
+       store-back followed by a load of the same user is forwarded
+     - ``forward``, ``axi``
+   * - R4
+     - high
+     - a process streamed without a clear, then a new packet on it adds onto
+       the old sums (+60 - 7 = 53, not -7)
+     - ``new_packet`` bit, which clears the process before its first combine
+     - ``backpressure``, ``workload``; process model
+   * - R5
+     - medium
+     - N = 64 factors as (16, 2), (8, 3) or (4, 4); q = 5 maps to 20, 40 or
+       24, and the descriptor carried only N
+     - the descriptor carries m, and J = N >> m
+     - ``geometry``; the reference model's self-test
+   * - R6
+     - high
+     - the FIFO holds 20 words; ``rst_dmd_n`` alone zeroes the write pointer,
+       several Gray bits change at once, and the read side passes stale
+       words; ``dmd_ready`` stayed high in reset
+     - FIFO shared state cleared on either reset, synchronously in each
+       domain (see S2); ``dmd_ready`` low until both sides are out of reset;
+       the cut subpacket ends with an error
+     - ``reset_dmd``, ``reset_core``, ``reset_all``
+   * - R7
+     - high
+     - after a register write both toggles are 1; ``rst_cfg_n`` alone clears
+       the request, and ``clk_core`` executes a write nobody issued
+     - both halves of the toggle pair and the held address and data are
+       cleared on either reset; core registers answer SLVERR during core reset
+     - ``reset_cfg``, ``reset_core``
+   * - R8
+     - high
+     - with ``dec_ready`` registered before it controls anything, the output
+       registers load the next word while the decoder refuses the current one
+     - ``dec_ready`` drives the output registers' hold enable directly; only
+       the upstream ready is registered
+     - ``backpressure``; ``dec_ready`` setup and hold in sign-off timing
+   * - R9
+     - medium
+     - a stream-only readout of process 2 stalls; a new descriptor for
+       process 2 adds into words not yet sent
+     - a process is busy from its readout request to its last read or clear;
+       no combine of a busy process starts
+     - ``backpressure``; process model
+   * - R10
+     - high
+     - a 60 um channel shared by two banks leaves 20 um of rows after halos,
+       too little for two banks' registers
+     - a channel shared by two banks' pins is at least 120 um
+     - floorplan check (``make check-floor``)
+   * - R11
+     - high
+     - east outputs: 2.04 ns of insertion are left; a 2.4 ns mean with a
+       -0.25 ns offset misses by 0.12 ns
+     - ``clk_core`` mean held to 2.2 ns at the slow corner; east output
+       registers planned 0.30 ns early
+     - sign-off timing of the ``dec_*`` ports; the insertion and offset
+       script (after the clock tree)
+   * - R12
+     - medium
+     - the middle of the north edge lies over bank 1, and the clock trunk
+       would detour about 630 um
+     - ``clk_core`` and ``clk_cfg`` pins in the north gap between banks 1
+       and 2
+     - floorplan check; the insertion script
+   * - R13
+     - medium
+     - offsets of buffer delay halve at the fast corner, so a single -0.40 ns
+       is 0.18 to 0.23 ns off there; the write-port hold still needs delay
+       cells
+     - each offset planned at both corners; write-port hold cells counted in
+       the hold budget; read-path slack restated
+     - the offset script at both corners; the hold-buffer area script
+   * - R14
+     - medium
+     - ``cells`` = 62,000 lets a 93,000-cell netlist pass against a planned
+       31,000; the ACK deadline had no goal
+     - goal ``bench_handoff_cycles`` within one slot; planned size reported
+       against 31,000 and set through LANES
+     - ``workload`` (``FIGURE handoff_cycles``); the cell count in the README
+   * - S1
+     - high
+     - the FIFO holds the end of subpacket A and all of B and C, with
+       descriptors B and C queued; ``rst_dmd_n`` alone empties the FIFO, and
+       D is then combined under B's descriptor.  ``rst_core_n`` alone is the
+       mirror case.
+     - an 8-bit sequence number on ``dmd_seq`` with the start flag and in
+       the descriptor; a mismatch drops the older of the two
+     - ``reset_dmd``, ``reset_core``, ``errors``
+   * - S2
+     - high
+     - ``rst_dmd_n`` falls just before a ``clk_core`` edge and asynchronously
+       clears the FIFO's ``clk_core`` pointers while the control keeps
+       running; ``rst_cfg_n`` clearing a request toggle looks like a new
+       request
+     - no flop is reset by another domain's reset; shared state is cleared
+       synchronously in each domain from a synchronized copy of each reset,
+       with a hold-off after release; minimum reset lengths cover it
+     - ``reset_dmd``, ``reset_core``, ``reset_cfg``, ``reset_all``
+   * - S3
+     - high
+     - every descriptor a new packet with N = L = 2048: a clear of 512 words
+       before each combine of 512 cycles halves the rate
+     - each bank clears its 64 words of a process on port B in cycles without
+       a lane write, started for queued descriptors while earlier ones combine
+     - ``workload`` (``FIGURE lane_rate``)
+   * - S4
+     - medium
+     - LANES = 3 leaves values with q mod 4 = 3 without a lane, and three
+       consecutive values can share a bank
+     - LANES is 2 or 4 and elaboration stops otherwise; with 2 lanes, lane l
+       takes j mod 2 = l
+     - elaboration of the top (LANES = 4 is built)
