@@ -260,7 +260,8 @@ pair is checked by sequence number, with d = (descriptor ``seq`` - subpacket
    * - 128 to 255
      - the descriptor has lost its subpacket.  The descriptor is discarded,
        ``ERROR.desc_dropped`` is set, and the subpacket waits for the next
-       descriptor.
+       descriptor.  The clear of a ``new_packet`` descriptor is still made,
+       because it may already have run in the background.
 
 Sequence numbers therefore re-align descriptors and subpackets after any
 reset of one domain.  The demodulator and the MAC must keep within 127
@@ -361,7 +362,7 @@ Requests on one resource
    * - values of cycles 1 to 5 apart on one word or one sum
      - added in order; the later value sees the earlier sum
    * - readout against combine on a bank
-     - the combine goes first; the readout waits at most 16 cycles and then
+     - the combine goes first; the readout waits at most 17 cycles and then
        stalls the combine for one cycle.  Sums are unaffected.
    * - readout against clear on a process
      - the clear starts after the readout's last read

@@ -153,17 +153,26 @@ Read-modify-write pipeline
      - at the macro
 
 Each lane keeps its last five written words with their word addresses
-v[13:2].  An operation whose read is sampled within five cycles after an
-earlier write to the same word, that write's own edge included, takes the
-word from this history and ignores the macro's data, because the macro has
-no conflict handling between its ports.  Word matches are computed from the
+v[13:2].  An operation issued one to five cycles after an earlier operation
+on the same word reads on or before the edge where that earlier write
+reaches port B.  It takes the word from this history and ignores the macro's
+data, and its bank read is skipped, because the macro has no conflict
+handling between its ports.  Word matches are computed from the
 issued addresses two cycles ahead of the add, so only the source select and
 the saturating add sit in the one-cycle loop.
 
 The readout takes port A of a bank in a cycle that no lane uses.  After 16
-cycles without one it holds ``op_ready`` low for one cycle and takes that
-cycle.  Clears use port B in every cycle in which no lane write reaches that
-bank, so a new-packet clear runs beside the combine of other processes.
+cycles without one it holds ``op_ready`` low for one cycle and takes the next
+bank cycle, so a readout read waits at most 17 cycles.  Clears use port B in
+every cycle in which no lane write reaches that bank, so a new-packet clear
+runs beside the combine of other processes.
+
+A clear of process p starts only when no operation of p is in flight
+(``inflight[p]`` = 0), no readout of p is pending, and no earlier descriptor
+in the queue uses p.  A readout starts only when ``inflight[p]`` = 0.  Lane
+ownership of a word follows bits m and m+1 of v, so a subpacket whose m
+differs from the last m used on its process waits for ``inflight[p]`` = 0;
+otherwise a word could change lanes while its earlier write is in flight.
 
 Resets
 ------
