@@ -1,0 +1,352 @@
+Floorplan and power grid
+========================
+
+``harq_combiner`` is placed flat in one rectangular core, long from west to
+east, with its nine ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros along the
+edges and the combine engine in the centre.  The scripts in ``flow/`` build
+it from the synthesized netlist and find every macro and port by name, so the
+outline, the macro positions and the pin gaps follow the cell area of each
+run.  The figures below are from a run of ``make -f flow/flow.mk flow`` on
+the complete RTL with LANES = 4, whose synthesized netlist holds 24,967
+instances once ABC's buffers are removed.
+
+Outline
+-------
+
+The core is sized from the synthesized cell area at a starting utilization of
+52%, macros included, in a 1.5:1 rectangle.  ABC's buffers are removed before
+the area is counted, and the scan flops that replace the plain ones come
+after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard cells
+     - synthesized netlist without ABC buffers
+     - 437,797 um2
+   * - macros
+     - 9 x 685.49 um x 219.77 um
+     - 1,355,851 um2
+   * - core area wanted
+     - (cells + macros) / 0.52
+     - 3,449,323 um2
+   * - core height
+     - square root of (area / 1.5), down to whole rows of 3.78 um
+     - 1,515.78 um (401 rows)
+   * - core width
+     - area / height, up to whole sites of 0.48 um
+     - 2,275.68 um (4,741 sites)
+   * - core
+     - width x height, aspect 1.501
+     - 3,449,430 um2, 52.00% utilized
+   * - die
+     - core and a margin of 10.08 um west and east, 11.34 um south and north
+     - 2,295.84 um x 1,538.46 um
+
+The west and east margins are 21 sites and the south and north margins three
+rows, and each is a whole number of track pitches across it (0.48 um in x,
+0.42 um in y), so the cells' pins lie on the routing tracks, which start at
+the die origin.  After placement the core is 55.44% utilized.  The
+difference is the scan flops (5,250 of ``sg13g2_sdfrbpq_1``), 965 tie cells
+and 4,637 buffers from repair and port buffering.
+
+Macros
+------
+
+The macro LEF has all signal pins on Metal2 along its lower edge, so R0 puts
+them on the south side and MX on the north side.  Only these two orientations
+are used, and each macro faces its pins toward the logic that drives them.
+Lower-left corners are on the 0.48 um site grid in x and on row boundaries in
+y.  A macro against the north or east core edge therefore sits up to one row
+or one site inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - position
+     - orientation
+     - lower left (um)
+     - pins face
+   * - ``g_bank[0].u_bank.u_sram.u_macro``
+     - north row, west
+     - R0
+     - 10.08, 1304.10
+     - south
+   * - ``g_bank[1].u_bank.u_sram.u_macro``
+     - north row, middle
+     - R0
+     - 804.96, 1304.10
+     - south
+   * - ``g_bank[2].u_bank.u_sram.u_macro``
+     - north row, east
+     - R0
+     - 1599.84, 1304.10
+     - south
+   * - ``g_bank[3].u_bank.u_sram.u_macro``
+     - middle band, east, upper
+     - MX
+     - 1599.84, 963.90
+     - north, toward bank 2
+   * - ``g_bank[4].u_bank.u_sram.u_macro``
+     - middle band, east, lower
+     - R0
+     - 1599.84, 351.54
+     - south, toward bank 7
+   * - ``g_bank[5].u_bank.u_sram.u_macro``
+     - south row, west
+     - MX
+     - 10.08, 11.34
+     - north
+   * - ``g_bank[6].u_bank.u_sram.u_macro``
+     - south row, middle
+     - MX
+     - 804.96, 11.34
+     - north
+   * - ``g_bank[7].u_bank.u_sram.u_macro``
+     - south row, east
+     - MX
+     - 1599.84, 11.34
+     - north
+   * - ``u_fifo.u_sram.u_macro``
+     - middle band, west, centred
+     - R0
+     - 10.08, 657.72
+     - south, toward the demodulator pins
+
+The middle bank of each row is centred in the core.  Banks 3 and 4
+stand one shared channel inside the north and south rows, and the readout
+logic and the ``dec_*`` pins lie between their backs.
+
+::
+
+     s_axi_*          desc_* clk_core clk_cfg rst_core_n rst_cfg_n
+  +------------+ 109 +------------+ 109 +------------+
+  | bank 0  R0 |     | bank 1  R0 |     | bank 2  R0 |   pins south
+  +------------+     +------------+     +------------+
+                                          120 (shared)
+                                        +------------+
+                                        | bank 3  MX |   pins north
+  +------------+                        +------------+
+  | FIFO    R0 |  lanes, crossbar,         393         dec_*
+  +------------+  control, long code    +------------+
+  dmd_* clk_dmd                         | bank 4  R0 |   pins south
+  rst_dmd_n                             +------------+
+                                          120 (shared)
+  +------------+     +------------+     +------------+
+  | bank 5  MX |     | bank 6  MX |     | bank 7  MX |   pins north
+  +------------+ 109 +------------+ 109 +------------+
+     scan_en scan_in* test_mode       scan_out*
+
+Channels
+--------
+
+A channel between two macros that both have pins on it must be at least
+120 um wide, and any other channel at least 60 um.  Every macro also keeps a
+halo of 20 um on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - pins on it
+     - width (um)
+     - least (um)
+   * - bank 0 to bank 1, bank 5 to bank 6
+     - none
+     - 109.39
+     - 60
+   * - bank 1 to bank 2, bank 6 to bank 7
+     - none
+     - 109.39
+     - 60
+   * - bank 2 to bank 3
+     - both
+     - 120.43
+     - 120
+   * - bank 4 to bank 7
+     - both
+     - 120.43
+     - 120
+   * - bank 3 to bank 4
+     - none
+     - 392.59
+     - 60
+   * - FIFO to bank 5
+     - both
+     - 426.61
+     - 120
+   * - bank 0 to FIFO
+     - bank 0
+     - 426.61
+     - 60
+
+The rows are cut 20 um around every macro, which makes the halo.  The four
+channels between neighbouring banks of the north and south rows carry the
+ports and the clock trunks into the core, so each is covered over the height
+of its row by a soft placement blockage.  Global placement leaves them empty,
+and only port and repair buffers are placed there.
+
+Pins
+----
+
+Nothing is routed down over a macro, so every port lies in a gap between
+macros on its side, at least 10 um from the macro edges.  The pins are placed
+once with the macros and again after a first global placement, so that each
+lies next to the logic it serves.  Pins are one track apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - gap
+     - range (um)
+     - layer
+     - ports
+   * - west
+     - bank 5 to FIFO
+     - 241.11 to 647.72
+     - Metal3
+     - ``dmd_*``, ``clk_dmd``, ``rst_dmd_n``
+   * - east
+     - bank 4 to bank 3
+     - 581.31 to 953.90
+     - Metal3
+     - ``dec_*``
+   * - north
+     - bank 0 to bank 1
+     - 705.57 to 794.96
+     - Metal2
+     - ``s_axi_*``
+   * - north
+     - bank 1 to bank 2
+     - 1500.45 to 1589.84
+     - Metal2
+     - ``desc_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+   * - south
+     - bank 5 to bank 6
+     - 705.57 to 794.96
+     - Metal2
+     - ``scan_en``, ``scan_in*``, ``test_mode``
+   * - south
+     - bank 6 to bank 7
+     - 1500.45 to 1589.84
+     - Metal2
+     - ``scan_out*``
+
+The 106 ``s_axi_*`` ports do not fit the bank 0 to bank 1 gap at the default
+two-track spacing, which is why the pins are one track apart.
+
+Power grid
+----------
+
+The grid has one supply pair, ``VDD`` and ``VSS``.  Every cell supply pin is
+joined to it, and so are the macro pins ``VDD!``, ``VDDARRAY!`` (both to
+``VDD``) and ``VSS!``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - Metal1
+     - horizontal
+     - 0.44
+     - 3.78
+     - cell rails on every row edge
+   * - Metal5
+     - horizontal
+     - 2.0
+     - 75.6 for a pair, VDD and VSS 37.8 apart
+     - mesh over the core, each stripe centred on a rail of its own net
+   * - Metal5
+     - horizontal
+     - 2.0
+     - 37.8 for a pair, VDD and VSS 18.9 apart
+     - straps over each macro (12 a macro), crossing its Metal4 supply pins
+   * - TopMetal1
+     - vertical
+     - 3.0
+     - 75.6 for a pair, VDD and VSS 37.8 apart
+     - stripes over the whole core, also the block pins (30 for each net)
+
+Vias join the Metal1 rails to TopMetal1 at every crossing, the macro pins to
+the Metal5 straps, and the Metal5 stripes and straps to TopMetal1.  TopMetal2
+is left to the chip, so the Metal5 mesh is what joins the TopMetal1 stripes
+across the core.  A mesh stripe runs along the rails and covers the vias of
+any rail under it, which is why each one lies on a rail of its own net (VDD
+on odd row edges, VSS on even ones).  The mesh is a grid of its own in the
+script, because the grid generator cannot repair the rails of a grid whose
+only stripes above them run parallel to them.
+
+Routing layers and tracks
+-------------------------
+
+Signals and clocks are routed on Metal2 to Metal5.
+Metal1 to Metal5 have tracks at 0.48 um in x and 0.42 um in y from the die
+origin, which matches the cells' pin grid.  TopMetal1 keeps the kit's
+2.28 um tracks, and TopMetal2 has none.  Global routing reduces the capacity of
+Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, which keeps
+congestion away from the lower layers where the cell pins are.  In the run
+above, global routing finished without overflow, with 37% of Metal2 and 39%
+of Metal3 in use.
+
+Checks
+------
+
+Each stage stops on what it can judge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - stops when
+   * - every stage that reads ``sdc/func.sdc``
+     - an SDC name matches nothing
+   * - floorplan, placement, timing
+     - ``check_setup`` reports anything, such as an unconstrained endpoint
+   * - macros
+     - a macro has no planned position, lies outside the core or off the
+       manufacturing grid, is in another orientation than R0 or MX, or
+       overlaps another macro's halo
+   * - power grid
+     - a supply pin is on no net or the wrong one, or ``check_power_grid``
+       finds a shape or pin that does not reach the grid
+   * - placement
+     - ``check_placement`` finds an illegal cell
+
+``make check-floor`` reads the placed database and the flow settings and
+fails on any of the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - fails when
+   * - utilization
+     - the starting utilization differs from 52% by more than 0.5 points, the
+       placed utilization lies outside 52% to 60%, or the core aspect differs
+       from 1.5 by more than 0.01
+   * - orientation
+     - a macro is not in R0 or MX, not in its planned orientation, or not
+       fixed
+   * - halo
+     - a macro has no halo or one under 20 um, or a standard cell lies within
+       20 um of a macro
+   * - channels
+     - a channel between neighbouring macros is narrower than 120 um where
+       both have pins on it, or than 60 um elsewhere
+   * - pins
+     - a port lies on another side than planned or outside its gap, a port
+       has no side in the plan, a pattern matches no port, or a pin is above
+       Metal5
+   * - layers
+     - a routing or pin layer in the settings is above Metal5
+   * - scan
+     - there is no ``sg13g2_sdfrbpq_1`` or any flop is not a scan flop

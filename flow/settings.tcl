@@ -1,0 +1,118 @@
+set design harq_combiner
+
+# kit views
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set tech_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_lef $kit_ref/sg13g2_sram/lef/$macro_master.lef
+set liberty(slow) [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_ref/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+set liberty(fast) [list \
+    $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_ref/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+
+# synthesis
+set clock_period_ps 8700
+set abc_driver sg13g2_buf_4
+set abc_load_ff 10
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_1 A X}
+# flops map only to sg13g2_dfrbpq_1, whose scan twin is the scan flop below, and
+# clock gates, latches, delay cells and tri-states come only from the RTL or repair
+set synth_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
+    sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2
+    sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2
+    sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+    sg13g2_antennanp sg13g2_buf_16 sg13g2_inv_16
+}
+
+# floorplan
+set utilization 0.52
+set utilization_tolerance 0.005
+set aspect_ratio 1.5
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+# whole sites and rows that are also whole track pitches, so that the cells'
+# pins sit on tracks that start at the die origin
+set core_margin_x 10.08
+set core_margin_y 11.34
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# scan
+set scan_flop sg13g2_sdfrbpq_1
+
+# macros and pins
+set macro_halo 20.0
+set shared_channel 120.0
+set plain_channel 60.0
+# each macro's place and the side its pins face
+set macro_plan {
+    g_bank[0].u_bank.u_sram.u_macro {north_west south}
+    g_bank[1].u_bank.u_sram.u_macro {north_middle south}
+    g_bank[2].u_bank.u_sram.u_macro {north_east south}
+    g_bank[3].u_bank.u_sram.u_macro {east_upper north}
+    g_bank[4].u_bank.u_sram.u_macro {east_lower south}
+    g_bank[5].u_bank.u_sram.u_macro {south_west north}
+    g_bank[6].u_bank.u_sram.u_macro {south_middle north}
+    g_bank[7].u_bank.u_sram.u_macro {south_east north}
+    u_fifo.u_sram.u_macro {west_middle south}
+}
+set pin_groups {
+    west  {south_west west_middle}  {dmd_* clk_dmd rst_dmd_n}
+    east  {east_lower east_upper}   {dec_*}
+    north {north_west north_middle} {s_axi_*}
+    north {north_middle north_east} {desc_* clk_core clk_cfg rst_core_n rst_cfg_n}
+    south {south_west south_middle} {scan_en scan_in* test_mode}
+    south {south_middle south_east} {scan_out*}
+}
+set pin_clearance 10.0
+# the 106 s_axi_* pins fit their gap only at one track
+set pin_spacing_tracks 1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set soft_blockage_gaps {
+    {north_west north_middle} {north_middle north_east}
+    {south_west south_middle} {south_middle south_east}
+}
+
+# power grid
+set rail_width 0.44
+set top_strap {TopMetal1 3.0 75.6 13.6}
+set mesh_strap {Metal5 2.0 75.6}
+set macro_strap {Metal5 2.0 37.8 9.45}
+
+# parasitics estimates, from the kit's fitted values
+set layer_rc {
+    Metal1 8.54576e-03 1.0e-10
+    Metal2 2.53519e-03 1.69121e-04
+    Metal3 1.54329e-03 1.82832e-04
+    Metal4 6.31424e-04 1.66454e-04
+    Metal5 6.84051e-04 8.57431e-05
+}
+set via_resistance {Via1 2.0e-3 Via2 2.0e-3 Via3 2.0e-3 Via4 2.0e-3 TopVia1 0.4e-3}
+
+# placement
+set place_density 0.55
+# scan flops, ties and buffers may add this much to the starting utilization
+set utilization_growth 0.08
+set tie_separation 5.0
+set tie_share_pins 8
+set tie_share_reach 40.0
+set place_dont_use {
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+    sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+}
+
+# routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,95 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk_core -period 8.70 [get_ports clk_core]
+# clk_cfg is clk_core divided by two at the generator with aligned rising edges,
+# so the two are timed together
+create_clock -name clk_cfg -period 17.40 -waveform {0 8.70} [get_ports clk_cfg]
+create_clock -name clk_dmd -period 12.715 [get_ports clk_dmd]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.522 [get_clocks clk_cfg]
+set_clock_uncertainty -setup 0.381 [get_clocks clk_dmd]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan shift and test mode are off in functional operation
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# outside drivers and loads of 10 fF
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+set core_outside [at_mean_arrival clk_core]
+set cfg_outside [at_mean_arrival clk_cfg]
+set dmd_outside [at_mean_arrival clk_dmd]
+
+# demodulator
+set dmd_inputs [get_ports {dmd_valid dmd_data[*] dmd_sop dmd_seq[*]}]
+set_input_delay {*}$dmd_outside -max [expr {0.40 * 12.715}] $dmd_inputs
+set_input_delay {*}$dmd_outside -min 0.0 $dmd_inputs
+set_output_delay {*}$dmd_outside -max [expr {0.45 * 12.715}] [get_ports dmd_ready]
+set_output_delay {*}$dmd_outside -min 0.0 [get_ports dmd_ready]
+
+# descriptor link
+set desc_inputs [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core_outside -max [expr {0.45 * 8.70}] $desc_inputs
+set_input_delay {*}$core_outside -min 0.0 $desc_inputs
+set_output_delay {*}$core_outside -max [expr {0.45 * 8.70}] [get_ports desc_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports desc_ready]
+
+# register slave
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}$cfg_outside -max [expr {0.50 * 17.40}] $axi_inputs
+set_input_delay {*}$cfg_outside -min 0.0 $axi_inputs
+set_output_delay {*}$cfg_outside -max [expr {0.50 * 17.40}] $axi_outputs
+set_output_delay {*}$cfg_outside -min 0.0 $axi_outputs
+
+# decoder
+# its input stage is unregistered, so these budgets count from the clock edge at
+# the block's pin and the insertion delay is spent from them
+set dec_outputs [get_ports {dec_valid dec_data[*] dec_last dec_tag[*]}]
+set_input_delay -clock clk_core -max [expr {0.65 * 8.70}] [get_ports dec_ready]
+set_input_delay -clock clk_core -min 0.0 [get_ports dec_ready]
+set_output_delay -clock clk_core -max [expr {0.65 * 8.70}] $dec_outputs
+set_output_delay -clock clk_core -min 0.0 $dec_outputs
+
+# test ports
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core_outside -max [expr {0.50 * 8.70}] $test_inputs
+set_input_delay {*}$core_outside -min 0.0 $test_inputs
+set_output_delay {*}$core_outside -max [expr {0.50 * 8.70}] [get_ports scan_out[*]]
+set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
+
+# resets
+set reset_ports [get_ports {rst_core_n rst_cfg_n rst_dmd_n}]
+# each reset gets its own clock with no delay, so that no input is left untimed,
+# and the bound below replaces that timing on every path from it
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
+set_input_delay -clock clk_dmd 0.0 [get_ports rst_dmd_n]
+# a reset is asserted at any time and released through synchronizers, so it is
+# bounded from its port
+set_max_delay 8.70 -ignore_clock_latency -from $reset_ports
+# an asynchronous assertion has no hold relation to any clock
+set_false_path -hold -from $reset_ports
+
+# clk_dmd crossings
+# clk_dmd is asynchronous, and its only paths into clk_core are Gray pointers and
+# reset flags into two-stage synchronizers, bounded to one clk_core period
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks clk_dmd] -to [get_clocks clk_core]
+# the same bound for the Gray pointers and reset flags into clk_dmd synchronizers
+set_max_delay 8.70 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dmd]
+# a synchronizer's first stage takes any arrival, so a crossing has no hold check
+set_false_path -hold -from [get_clocks clk_dmd] -to [get_clocks clk_core]
+# no hold check on crossings into clk_dmd either
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dmd]
