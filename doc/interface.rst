@@ -317,8 +317,8 @@ c_j = parity(MASK[user] AND S_j), and S_{j+1} = step(S_j).  When the
 subpacket has delivered all L values and ``store_back`` = 1, STATE[user]
 takes S_L.  A subpacket with ``store_back`` = 1 that is followed at once by a
 subpacket of the same user loads the stored-back state.  A register write to
-STATE[u] in the same cycle as a store-back to user u wins over the
-store-back.  A register write to MASK[u] or STATE[u] is used by the next
+STATE[u] (either half) in the same cycle as a store-back to user u wins, and
+the whole store-back is dropped.  A register write to MASK[u] or STATE[u] is used by the next
 subpacket of user u that starts after the write's response.
 
 Readout
@@ -382,7 +382,8 @@ Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers.  Byte strobes are honoured
-on writes.  An access to an address not listed gets SLVERR; a read returns 0
+on writes.  An access to an address not listed, or not a multiple of 4, gets
+SLVERR; a read returns 0
 and a write changes nothing.  Every register but ``ID`` lives in the
 ``clk_core`` domain: while the ``clk_core`` logic is in reset, or within
 eight ``clk_cfg`` cycles after that reset ends, an access to it completes
@@ -485,11 +486,13 @@ shared signal change except on its own clock.
        combined are lost.  A subpacket being combined ends with
        ``ERROR.subpacket_cut``; its combined values stay, and its readout, if
        requested, is still made.  Words are then dropped up to the next start
-       flag, and pairing re-aligns by sequence number.  Descriptors, sums,
+       flag without an error bit, and pairing re-aligns by sequence number.  Descriptors, sums,
        long-code settings and readouts are kept.
    * - ``rst_core_n`` alone
      - ``desc_ready``, ``dec_valid`` fall at once, and ``dmd_ready`` within 3
-       ``clk_dmd`` cycles; words taken in those cycles are lost.  The FIFO,
+       ``clk_dmd`` cycles; words taken in those cycles are lost.  Words of a
+       subpacket that was cut arrive after release without a start flag and
+       are dropped with ``ERROR.sop_missing``.  The FIFO,
        descriptor queue, process states, readout, long-code masks and
        states, counters and errors are cleared.  After release a clear sweep
        sets every sum to 0 in 512 cycles, with ``STATUS`` bit 0 set and

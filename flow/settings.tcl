@@ -49,6 +49,11 @@ set track_pitch_y 0.42
 
 # scan
 set scan_flop sg13g2_sdfrbpq_1
+# chains of each clock, numbered in this order from scan_in[0]
+set scan_chains {clk_core 8 clk_cfg 1 clk_dmd 1}
+set scan_band_height 15.12
+set scan_port_buffer sg13g2_buf_2
+set synchronizer_first_stage {*.stage1$*}
 
 # macros and pins
 set macro_halo 20.0
