@@ -29,11 +29,13 @@
   ],
   "bench": {
     "top": "harq_combiner_tb",
-    "files": ["tb/harq_combiner_tb.sv"],
+    "files": ["tb/harq_ref_pkg.sv", "tb/harq_combiner_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=forward", "+test=saturate", "+test=geometry",
+                 "+test=backpressure", "+test=axi", "+test=errors", "+test=reset_dmd",
+                 "+test=reset_core", "+test=reset_cfg", "+test=reset_all", "+test=random +seed=7"]
   },
   "spec": "doc/interface.rst",
   "model": "model/harq_model.py",
