@@ -32,7 +32,7 @@
     "files": ["tb/harq_ref_pkg.sv", "tb/harq_combiner_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 15,
     "plusargs": ["+test=workload", "+test=forward", "+test=saturate", "+test=geometry",
                  "+test=backpressure", "+test=axi", "+test=errors", "+test=reset_dmd",
                  "+test=reset_core", "+test=reset_cfg", "+test=reset_all", "+test=random +seed=7"]
