@@ -12,17 +12,26 @@ all: test
 -include flow/flow.mk
 -include tb/bench.mk
 -include model/model.mk
+-include checks/checks.mk
 
 # landing checks
 test: test-function test-flow test-early check-floor
 
 test-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/function
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 test-flow: place
 
 test-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/$(DESIGN)/4_place.odb
+
+# the whole layout from a clean checkout, the sign-off command and the
+# project's own checks, which all run before the result is given
+signoff: final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

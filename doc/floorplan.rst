@@ -285,6 +285,64 @@ on odd row edges, VSS on even ones).  The mesh is a grid of its own in the
 script, because the grid generator cannot repair the rails of a grid whose
 only stripes above them run parallel to them.
 
+Scan chains
+-----------
+
+Every flop is an ``sg13g2_sdfrbpq_1`` with its scan enable on ``scan_en``.
+The chains are stitched on the placed design by location, and each holds the
+flops of one clock only, so no chain needs a lockup latch.  A flop behind a
+clock gate belongs to the gate's clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ports
+   * - 0 to 7
+     - ``clk_core``
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to ``scan_out[7]``
+   * - 8
+     - ``clk_cfg``
+     - ``scan_in[8]``, ``scan_out[8]``
+   * - 9
+     - ``clk_dmd``
+     - ``scan_in[9]``, ``scan_out[9]``
+
+The ``clk_core`` flops are cut into eight strips from west to east that hold
+equal numbers of flops, one chain to a strip, so those chains differ in
+length by one flop at most.  A chain runs north through the west half of its
+strip and back south through the east half, in bands of four rows that
+alternate in direction, and so starts and ends near the south ports.  The
+second stage of a synchronizer always follows its first stage in the chain.
+The first stage then drives nothing but its second stage, and no chain ends
+on a first stage.  Each scan port gets a buffer of its own
+(``sg13g2_buf_2``).  ``scan_en`` is buffered to the kit's fanout limit in the
+same step, because the functional constraints hold it at 0 and placement
+repair leaves a constant net alone.
+
+The stitched order is written to ``scan_chains.txt`` in the flow's build
+folder.  A line that starts with ``#`` is a comment, and every other line
+names one flop in four fields separated by spaces:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - content
+   * - 1
+     - chain, 0 to 9
+   * - 2
+     - position in the chain, from 0
+   * - 3
+     - instance name, as in the final netlist without escapes
+   * - 4
+     - clock port
+
+Position 0 takes ``scan_in`` on its scan data input, each later position
+takes the output of the one before, and the last position drives
+``scan_out``.
+
 Routing layers and tracks
 -------------------------
 
@@ -296,6 +354,67 @@ Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, which keeps
 congestion away from the lower layers where the cell pins are.  In the run
 above, global routing finished without overflow, with 37% of Metal2 and 39%
 of Metal3 in use.
+
+Stages
+------
+
+The flow's stages run in this order, each from the database of the one
+before, and ``make`` reruns a stage when the content of one of its inputs
+has changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - writes
+   * - ``synth``
+     - ``synth.tcl``
+     - ``synth.v``
+   * - ``floorplan``
+     - ``floorplan.tcl``, ``macros.tcl``, ``pdn.tcl``
+     - ``1_floorplan.odb``, ``2_macros.odb``, ``3_pdn.odb``
+   * - ``place``
+     - ``place.tcl``
+     - ``4_place.odb``
+   * - ``scan``
+     - ``scan.tcl``
+     - ``5_scan.odb``, ``scan_chains.txt``
+   * - ``cts``
+     - ``cts.tcl``
+     - ``6_cts.odb``
+   * - ``groute``
+     - ``groute.tcl``
+     - ``7_groute.odb``
+   * - ``route``
+     - ``route.tcl``
+     - ``8_route.odb``
+   * - ``eco``
+     - ``extract.tcl``, ``eco.tcl``
+     - ``9_eco.odb``
+   * - ``final``
+     - ``final.tcl``, ``gds.py``, ``extract.tcl``, ``report.tcl``,
+       ``image.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
+       ``final.png`` and the final reports
+   * - ``views``
+     - ``abstract.tcl``, ``model.tcl``
+     - the hand-off views in ``views/``
+
+Global routing estimates its own timing and repairs it, then puts diodes on
+nets that break the antenna rule.  Detailed routing alternates with diodes
+until the antenna check is clean, three times at most.  The ECO stage reads
+the routed design with its extracted parasitics and repairs only where setup
+or hold slack is under 0.02 ns at either corner.  It then routes the changed
+nets again, which makes the router go over the whole design.  Fill uses
+plain filler cells.
+
+The hand-off views are the GDS, an abstract LEF, a Liberty timing model for
+the slow and for the fast corner (each written in a session that loads that
+corner alone), the final netlist, the extracted parasitics of both corners
+and copies of the two constraint files.  ``make signoff`` builds the layout
+to ``final`` from a clean checkout, then runs the sign-off command and the
+project's own checks (``make checks``).
 
 Checks
 ------
@@ -309,7 +428,8 @@ Each stage stops on what it can judge:
      - stops when
    * - every stage that reads ``sdc/func.sdc``
      - an SDC name matches nothing
-   * - floorplan, placement, timing
+   * - floorplan, placement, timing, scan, clock tree, global route, final
+       report
      - ``check_setup`` reports anything, such as an unconstrained endpoint
    * - macros
      - a macro has no planned position, lies outside the core or off the
@@ -318,8 +438,23 @@ Each stage stops on what it can judge:
    * - power grid
      - a supply pin is on no net or the wrong one, or ``check_power_grid``
        finds a shape or pin that does not reach the grid
-   * - placement
+   * - placement, scan, clock tree, global route, fill
      - ``check_placement`` finds an illegal cell
+   * - scan
+     - a flop's clock has no chain, a synchronizer's first stage drives no
+       second stage, a chain would end on a first stage, the chains do not
+       match the ``scan_in`` ports, or a ``scan_out`` port is driven by
+       anything but a tie cell
+   * - clock tree
+     - a group of the skew schedule names no clock pin, a branch finds no
+       tap within reach or needs more than two levels, a clock needs more
+       than 40 buffers to reach the insertion of ``clk_core``, or
+       ``dec_ready`` reaches no register directly
+   * - extraction
+     - the parasitics give no capacitance unit of 1 pF
+   * - GDS
+     - a cell has no layout (the SRAM's own empty cells aside), a cell is
+       placed nowhere, or a shape lies on TopMetal2
 
 ``make check-floor`` reads the placed database and the flow settings and
 fails on any of the following:

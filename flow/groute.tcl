@@ -3,10 +3,13 @@ source flow/util.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $build/4_place.odb
+read_db $build/6_cts.odb
 read_corners
-read_checked_sdc sdc/func.sdc
 set_wire_model
+set block [ord::get_db_block]
+set_dont_use $place_dont_use
+set ::clock_tree_built 1
+read_checked_sdc sdc/func.sdc
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 foreach {layer adjustment} $layer_adjustment {
@@ -15,8 +18,28 @@ foreach {layer adjustment} $layer_adjustment {
 
 # congestion is reported here, not fixed, so the stage always writes its result
 global_route -allow_congestion -verbose \
-    -congestion_report_file $build/reports/5_groute_congestion.rpt
-write_db $build/5_groute.odb
+    -congestion_report_file $build/reports/7_groute_congestion.rpt
+
+# the reference registers are picked again with routed estimates
+estimate_parasitics -global_routing
+read_checked_sdc sdc/func.sdc
+report_timing_summary $build/reports/7_groute_before
+
+# repair on routed estimates, with the changed nets routed again
+global_route -start_incremental
+repair_setup_hold
+repair_setup_hold
+detailed_placement
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/7_groute_congestion_repaired.rpt
+
+# diodes on long nets, routed in with the cells they move
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/reports/7_groute_antennas.rpt
+write_db $build/7_groute.odb
 
 estimate_parasitics -global_routing
-report_timing_summary $build/reports/5_groute
+require_constrained
+report_timing_summary $build/reports/7_groute

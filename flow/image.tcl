@@ -1,10 +1,10 @@
 set build $::env(FLOW_BUILD)
 
-read_db $build/5_groute.odb
+read_db $build/$::env(FLOW_STAGE).odb
 
 # cells and macros, with the TopMetal1 stripes hidden
 save_image -resolution 1.5 \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/TopMetal2 false} \
     -display_option {Misc/Instances/Names false} \
-    $build/layout.png
+    $build/$::env(FLOW_IMAGE)

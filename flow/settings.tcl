@@ -117,7 +117,58 @@ set place_dont_use {
     sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 }
 
+# clock tree
+set cts_buffers {sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+# slowest clock edge at a sink, taken at the slow corner to keep the typical
+# one under 150 ps
+set cts_sink_slew 0.15
+set cts_branch_buffer sg13g2_buf_8
+set cts_delay_buffer sg13g2_buf_4
+# every clock is brought to the mean insertion of clk_core
+set clock_reference clk_core
+set balance_tolerance 0.04
+# skew schedule as offsets from the mean register arrival of each pin's own
+# clock, slow and fast; groups that hang are held off the tree and attached
+# to it afterwards, the others are only measured
+set skew_schedule {
+    {bank clock pins} -0.40 -0.20 hang {g_bank*.u_macro A_CLK g_bank*.u_macro B_CLK}
+    {FIFO port B} -0.40 -0.20 hang {u_fifo.*u_macro B_CLK}
+    {FIFO port A} -0.40 -0.20 hang {u_fifo.*u_macro A_CLK}
+    {east output registers} -0.30 -0.15 hang {dec_* CLK}
+    {long-code state} 0 0 tree {u_lc.code_state* CLK}
+    {lane word registers} 0 0 tree {g_lane*.u_lane.merged* CLK g_lane*.u_lane.fetched* CLK}
+}
+# taps are ranked by an estimate that costs the wire to a branch at the delay
+# of a buffer driving it, and the best few are tried
+set tap_reach 1600.0
+set tap_wire_delay 0.2e-3
+set tap_trials 10
+
+# timing repair
+set setup_margin 0.05
+set hold_margin 0.03
+set hold_budget 0.08
+# a pin-referenced input whose register needs a whole insertion delay of hold
+# cells, which a buffer of the register's own keeps off the input's other loads
+set hold_branch_inputs {dec_ready}
+# a routed block is repaired only below these slacks, and then up to them
+set eco_setup_margin 0.02
+set eco_hold_margin 0.02
+
 # routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_margin 10
+set antenna_routes 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# extraction
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set rc_scale {slow 1.12 fast 0.88}

@@ -75,6 +75,95 @@ proc constrain_pins {block} {
     }
 }
 
+# the clock port behind a net, through clock gates and buffers
+proc clock_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "clock net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            error "cannot trace the clock through [plain_name $inst]"
+        }
+        set net [$input getNet]
+    }
+    [lindex [$net getBTerms] 0] getName
+}
+
+proc centre {block inst} {
+    lassign [box_microns $block [$inst getBBox]] x0 y0 x1 y1
+    list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# hold repair runs with scan_en and test_mode free, so that it also covers
+# the chains' shift paths, which the functional constraints hold off
+proc free_test_ports {} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# hold cells on a shared input can cost setup on another of its branches, so
+# the pair runs twice, and setup repair keeps the buffers it finds
+proc repair_setup_hold {} {
+    global setup_margin hold_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    free_test_ports
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -max_buffer_percent 20
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# the clock and the rise arrival at a pin in ns, midway between early and late
+proc clock_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    set clock ""
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> found clock] && $found eq $corner} {
+                lappend times [$path arrival]
+            }
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return {}
+    }
+    list $clock [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
+}
+
+# register clock pins and their arrivals by clock, macros left out
+proc register_arrivals {corner} {
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} continue
+        set arrival [clock_arrival $pin $corner]
+        if {[llength $arrival]} {
+            dict lappend found [lindex $arrival 0] [list $pin [lindex $arrival 1]]
+        }
+    }
+    return $found
+}
+
+proc sta_pin {iterm} {
+    get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
 proc read_corners {} {
     global liberty
     define_corners slow fast
@@ -154,4 +243,88 @@ proc report_timing_summary {prefix} {
         -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3}
     tee -quiet -file ${prefix}_electrical.txt {report_check_types -max_slew -max_capacitance \
         -max_fanout -violators}
+}
+
+# arrivals by clock and scheduled group
+proc group_line {name clock offset pins corner means} {
+    set times [lmap pin $pins {lindex [clock_arrival $pin $corner] 1}]
+    set times [lsearch -all -inline -not $times {}]
+    if {![llength $times]} {
+        return [format "%-24s %-8s %-5s no arrival" $name $clock $corner]
+    }
+    set average [mean $times]
+    format "%-24s %-8s %-5s %5d %7.3f %7.3f %7.3f %7.3f %7.3f" $name $clock $corner [llength $times] \
+        $average [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {$average - [dict get $means $clock]}] $offset
+}
+
+proc report_clock_arrivals {file} {
+    global block skew_schedule
+    set report [open $file w]
+    puts $report [format "%-24s %-8s %-5s %5s %7s %7s %7s %7s %7s" group clock corner pins mean min max offset planned]
+    foreach corner {slow fast} {
+        set arrivals [register_arrivals $corner]
+        set means {}
+        set scheduled {}
+        dict for {clock entries} $arrivals {
+            dict set means $clock [mean [lmap entry $entries {lindex $entry 1}]]
+            puts $report [group_line registers $clock 0 [lmap entry $entries {lindex $entry 0}] $corner $means]
+        }
+        foreach {group slow fast kind sinks} $skew_schedule {
+            set pins {}
+            foreach inst [$block getInsts] {
+                foreach {pattern pin} $sinks {
+                    if {[string match $pattern [plain_name $inst]] && [$inst findITerm $pin] ne "NULL"} {
+                        lappend pins [sta_pin [$inst findITerm $pin]]
+                    }
+                }
+            }
+            set by_clock {}
+            foreach pin $pins {
+                set arrival [clock_arrival $pin $corner]
+                if {[llength $arrival]} {
+                    dict lappend by_clock [lindex $arrival 0] $pin
+                }
+                if {$kind eq "hang"} {
+                    dict set scheduled [get_full_name $pin] 1
+                }
+            }
+            dict for {clock found} $by_clock {
+                puts $report [group_line $group $clock [expr {$corner eq "slow" ? $slow : $fast}] $found $corner $means]
+            }
+        }
+        dict for {clock entries} $arrivals {
+            set free [lmap entry $entries {expr {[dict exists $scheduled [get_full_name [lindex $entry 0]]] ? [continue] : [lindex $entry 0]}}]
+            puts $report [group_line unscheduled $clock 0 $free $corner $means]
+        }
+    }
+    close $report
+    puts [read [set channel [open $file]]]
+    close $channel
+}
+
+# a rerouted net can break the antenna rule again, so diodes and routing
+# alternate until the check is clean
+proc route_clean {prefix} {
+    global signal_layer_min signal_layer_max antenna_diode antenna_margin antenna_routes
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+    set pass 0
+    detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+    while {[check_antennas -report_file ${prefix}_antennas.rpt] && $pass < $antenna_routes} {
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+        global_connect
+        detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+        incr pass
+    }
+}
+
+# routed timing from a stage's extracted parasitics, which are read before the
+# constraints so that the reference registers are picked with them
+proc read_extracted {stage} {
+    global build
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build/${stage}_$corner.spef
+    }
+    set ::clock_tree_built 1
+    read_checked_sdc sdc/func.sdc
 }

@@ -1,0 +1,271 @@
+Implementation checks
+=====================
+
+``harq_combiner`` is signed off with ``signoff``, which times the routed
+layout at both corners and judges its function, layout and electrical limits.
+The targets that ``signoff`` does not measure are held by the project's checks
+in ``checks/``.  Each check reads what the flow has built in
+``build/harq_combiner/``, prints one line that begins with PASS or FAIL and
+gives its figure, and exits non-zero on a failure.  A check that cannot run,
+because a file is missing, a tool stops, a report cannot be read or the
+time-out of 30 minutes is reached, prints FAIL as well.  Logs and
+intermediate files are written to ``build/checks/``.
+
+Running the checks
+------------------
+
+``make checks`` runs all of them and names those that failed.  ``make NAME``
+runs one, for example ``make clock_skew``, and ``make reset_x`` runs both
+reset checks.  No check rebuilds a flow stage: each reads the files that are
+there.  The inputs default to the flow's files and can be given on the
+command line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - read by
+   * - ``CHECK_ODB``
+     - ``final.odb``
+     - clock_skew, insertion, offsets, hold_area, reset_x_final
+   * - ``CHECK_REFERENCE_ODB``
+     - ``4_place.odb``
+     - hold_area
+   * - ``CHECK_SCAN_ODB``
+     - the first of ``final.odb``, ``6_cts.odb`` and ``5_scan.odb``
+     - scan_shift
+   * - ``CHECK_CHAINS``
+     - ``scan_chains.txt``
+     - scan_shift
+   * - ``CHECK_GDS``
+     - ``final.gds``
+     - tm2_spacing
+   * - ``CHECK_SYNTH``
+     - ``synth.v``
+     - reset_x_synth
+   * - ``CHECK_FLOOR_BUILD``
+     - ``build/harq_combiner``
+     - utilization
+   * - ``CHECK_SDC``
+     - ``sdc/*.sdc``
+     - clock_slew
+
+Checks
+------
+
+The limits are the specification's.  They are set once, at the top of
+``checks/checks.mk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - check
+     - limit
+     - measures
+   * - clock_skew
+     - 0.6 ns
+     - spread of the clock arrivals at the registers of each clock outside
+       the skew schedule, at the slow and fast corners
+   * - insertion
+     - 2.7 ns
+     - latest clock arrival at any register or macro clock pin, scheduled
+       offsets included, at each corner.  The ``clk_core`` mean is reported
+       beside the planned 2.2 ns at the slow corner.
+   * - offsets
+     - 150 ps
+     - distance of each group of the skew schedule from its planned offset,
+       at each corner
+   * - hold_area
+     - 8% of the standard-cell area
+     - area of the cells added by hold repair
+   * - utilization
+     - 52% at the start
+     - the floorplan check's verdict on utilization
+   * - tm2_spacing
+     - 5 um between TopMetal2 lines where one is wider than 5 um and they
+       run side by side for more than 50 um (TM2.bR), and no TopMetal2 at all
+     - the final GDS
+   * - scan_shift
+     - each bit out after its chain's length, no sooner and no later
+     - a shift simulation of the latest netlist with scan chains
+   * - reset_x_synth, reset_x_final
+     - no control output unknown after reset
+     - a four-state simulation of the synthesized and the final netlists
+   * - clock_slew
+     - none while no SDC limits the clock slew
+     - whether an SDC sets ``set_max_transition -clock_path``
+
+Clock arrivals
+--------------
+
+clock_skew, insertion and offsets share one measurement, made by
+``checks/clock_arrival.tcl`` in an OpenROAD session for each corner with only
+that corner's Liberty loaded.  The session reads the database, sets the
+clocks propagated and reads ``sdc/func.sdc``.  The parasitics come from the
+first source that applies:
+
+#. the SPEF of the last ``signoff`` run for that corner, when the database is
+   ``final.odb`` and the SPEF is newer than it,
+#. an extraction with the kit's rules (``IHP_rcx_patterns.rules``) and the
+   technology LEF's cut resistances, with the capacitance scaled by 1.12 at
+   the slow corner and by 0.88 at the fast corner as ``signoff`` does,
+#. an estimate from placement, for a database without routing.
+
+A check on estimated parasitics prints its figures and fails, because only
+extracted timing can sign the targets.  The session also stops when a net
+of a clock tree has no parasitics.  This was seen on databases in which the
+clock branch nets had the names of their buffers, so that the SPEF could not
+be matched to the netlist.
+
+The arrival at a pin is the latency of the clock's rising edge, taken midway
+between the early and the late arrival.  The two differ only by the 5%
+derates, so the midpoint is the latency without on-chip variation, which is
+the figure that the plan's budgets use.  The mean of a clock is the mean over
+its registers with the macros left out, which is also the mean that the port
+budgets count from.  The arrivals are kept in ``build/checks/arrivals/`` until
+the database, the SDC, the flow settings or the script change.
+
+Skew schedule
+-------------
+
+The planned offsets are read from one table, ``skew_schedule`` in
+``flow/settings.tcl``, which the clock tree script also reads.  Each group in
+it gives its planned offset from the mean of its own clock at the slow and
+the fast corner, its clock pins as instance patterns and pin names, and its
+placement:
+
+* A group that hangs (the macro clock pins and the east output registers) is
+  held off the tree and attached to it afterwards.  Each of its pins has a
+  planned arrival of its own, so each pin must lie within 150 ps of the plan.
+  Its registers are left out of clock_skew.
+* A group on the tree (the long-code state and the lane word registers) is
+  only measured.  Its mean offset must lie within 150 ps of the plan, and its
+  registers count in clock_skew.
+
+The values in the table are the plan's first estimates until the first clock
+tree gives the final ones, as the design plan describes (Clocks and skew
+schedule).  A group whose patterns match no clock pin fails all three clock
+checks.
+
+Hold buffers
+------------
+
+``checks/hold_area.tcl`` counts as hold buffers the cells of the final
+database that are not in the placed database from before the clock tree and
+that are either named ``holdN``, as ``repair_timing -hold`` names its
+buffers, or are delay cells (``sg13g2_dlygate*``), as a hold fix placed by
+hand would be.  The standard-cell area is that of all cells other than
+macros, fillers and decaps.
+
+Scan shift
+----------
+
+``checks/scan_shift.py`` reads the chains from ``scan_chains.txt``, which has
+a line for each flop with its chain, position, instance and clock, and the
+netlist that ``checks/write_netlist.tcl`` writes from the database.  It first
+requires a chain for each ``scan_in`` bit, positions numbered from 0 without
+gaps, one clock in each chain, and all scan flops of the netlist on a chain.
+It then writes a testbench that runs the netlist in Icarus with the kit's
+cell and macro models, ``test_mode`` and ``scan_en`` at 1, the resets
+released and all three clocks at 40 ns from one source.  A random pattern is
+shifted into each chain for the longest chain's length plus 64 cycles.  The
+check fails if a bit leaves a chain sooner or later than the chain's length,
+or if a flop does not hold, after the last cycle, the bit that its position
+predicts.  On the placed netlist with scan chains the run took 20 s.
+
+The kit's cell models have no delay.  In zero-delay simulation a flop whose
+clock passes more buffers or a clock gate than its neighbour's can take the
+neighbour's new value, so the check uses a run-time copy of the models in
+``build/checks/cells/`` whose flop and latch outputs have a delay of 100 ps.
+On the trial netlists with a clock tree the unmodified models gave the same
+result, and the delay is kept because the order of events in zero time is
+left to the simulator.
+
+Reset
+-----
+
+``checks/reset_x_tb.v`` powers the netlist up with all registers and macro
+words unknown, runs the three clocks at their periods (``clk_cfg`` rising
+with every second ``clk_core`` rise) and asserts each reset from time 0 for
+its minimum length in the interface specification (Clocks and resets).  The
+other inputs are idle.  For 200 ``clk_core`` cycles after the last reset
+ends, these outputs are sampled at each falling edge of ``clk_core`` and must
+never be unknown: ``dmd_ready``, ``desc_ready``, ``dec_valid``,
+``dec_last``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``,
+``s_axi_arready`` and ``s_axi_rvalid``.  reset_x_synth runs it on the
+synthesized netlist, and reset_x_final on the netlist written from
+``final.odb``.
+
+Layout
+------
+
+``checks/tm2_spacing.py`` reads the GDS with KLayout.  It fails on a file
+without Metal1 shapes, because an empty or cut-down stream would pass.  The
+wide parts of TopMetal2 (layer 134/0) are those left after an opening by
+2.5 um, and a violation is a pair of edges less than 5 um apart, one of them
+on a wide part, with a projection of more than 50 um.  The count of TopMetal2
+shapes is reported, and any shape on layer 134 fails the check, because
+TopMetal2 is left to the chip.
+
+The starting utilization is already judged by ``flow/check_floor.tcl``, so
+the utilization check runs it and takes its verdict on utilization alone.
+
+No SDC of the design sets ``set_max_transition -clock_path``, so no clock
+slew measurement is needed beyond ``signoff``'s own.  The clock_slew check
+fails once an SDC sets one, until a measurement is written.
+
+Failure runs
+------------
+
+Each check was run once on a bad input, a scratch copy under
+``build/checks/bad/``, and failed as follows.  The routed trial database is a
+clock tree from an earlier version of the flow, routed with the flow's
+routing layers and adjustments, and with the 17 nets that shared a name with
+an instance renamed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - check
+     - bad input
+     - result
+   * - clock_skew
+     - the routed trial database with three ``sg13g2_dlygate4sd3_1`` cells
+       inserted and routed before the clock pin of ``u_ctrl.open``
+     - skew 1.907 ns on ``clk_core`` at the slow corner
+   * - insertion
+     - the same database
+     - latest arrival 3.626 ns at the slow corner
+   * - offsets
+     - the routed trial database
+     - bank clock pins 186 ps from the plan at the slow corner
+   * - hold_area
+     - the placed database after ``repair_timing -hold`` with a margin of
+       0.8 ns
+     - 14,461 hold cells, 29.82% of the standard-cell area
+   * - utilization
+     - the placed database with the recorded synthesized cell area raised
+       by 10%
+     - starting utilization 53.27%
+   * - tm2_spacing
+     - a GDS with a 10 um wide TopMetal2 line and a 3 um line 4 um from it
+       over 100 um
+     - one TM2.bR violation at 4.000 um
+   * - scan_shift
+     - a netlist in which one flop of chain 2 is bypassed
+     - 29 wrong bits out of chain 2, and 299 flops away from their positions
+   * - reset_x_synth
+     - the synthesized netlist with the reset pin of ``s_axi_bvalid`` tied
+       high
+     - ``s_axi_bvalid`` unknown in all 200 cycles
+   * - reset_x_final
+     - a trial clock tree database with the reset pin of ``s_axi_bvalid``
+       left open
+     - ``s_axi_bvalid`` unknown in all 200 cycles
+   * - clock_slew
+     - a copy of ``sdc/func.sdc`` with ``set_max_transition 0.5
+       -clock_path``
+     - FAIL on the line that sets it

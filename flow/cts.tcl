@@ -1,0 +1,372 @@
+source flow/settings.tcl
+source flow/util.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/5_scan.odb
+read_corners
+read_checked_sdc sdc/func.sdc
+set_wire_model
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use $place_dont_use
+
+proc new_buffer {name master x y} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setLocation [dbu $block $x] [dbu $block $y]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc pin_place {iterm} {
+    global block
+    lassign [$iterm getAvgXY] found x y
+    list [microns $block $x] [microns $block $y]
+}
+
+# the nets of each clock's tree below its port, through buffers and, where
+# asked, through clock gates
+proc tree_nets {gated} {
+    global block
+    set found {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getNet] ne "NULL" && [llength [get_clocks -quiet [$bterm getName]]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal] || [string match clock_branch_* [$inst getName]]} continue
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {$gated && [$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc net_loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
+}
+
+# sinks in clusters of at most the cluster size, cut along the longer side
+# of their spread
+proc clusters {iterms} {
+    global cts_cluster_size
+    set places [lmap iterm $iterms {pin_place $iterm}]
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -real -index 1 [lmap iterm $iterms place $places {list $iterm [lindex $place $axis]}]] {lindex $entry 0}]
+    set count [expr {int(ceil([llength $sorted] / double($cts_cluster_size)))}]
+    set size [expr {int(ceil([llength $sorted] / double($count)))}]
+    set found {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend found [lrange $sorted $first [expr {$first + $size - 1}]]
+    }
+    return $found
+}
+
+proc centroid {iterms} {
+    set places [lmap iterm $iterms {pin_place $iterm}]
+    list [mean [lmap place $places {lindex $place 0}]] [mean [lmap place $places {lindex $place 1}]]
+}
+
+# scheduled sinks held off the tree, a branch for each macro and one for each
+# register group and clock
+set branch_sinks {}
+set branch_offset {}
+foreach {group slow fast kind sinks} $skew_schedule {
+    if {$kind ne "hang"} continue
+    set found 0
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        foreach {pattern pin} $sinks {
+            if {![string match $pattern $name]} continue
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            set clock [clock_port [$iterm getNet]]
+            set branch [list $group $clock]
+            if {[[$inst getMaster] isBlock]} {
+                lappend branch $name
+            }
+            dict lappend branch_sinks $branch $iterm
+            dict set branch_offset $branch [list $slow $fast]
+            incr found
+        }
+    }
+    if {!$found} {
+        error "the skew schedule's group $group names no clock pin"
+    }
+}
+dict for {branch sinks} $branch_sinks {
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+}
+
+# tree
+# the tree builder's dummy loads have no physical cell in this kit (CTS-0118)
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
+
+# the tree builder can leave a short upper level unbuffered, with more loads
+# on one net than the kit's fanout limit, so those loads get a level of their
+# own in clusters
+foreach net [tree_nets 1] {
+    set loads [net_loads $net]
+    if {[llength $loads] <= $cts_cluster_size} continue
+    set groups [clusters $loads]
+    foreach group $groups {
+        insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer \
+            -load_pins [lmap iterm $group {sta_pin $iterm}] -location [centroid $group] \
+            -buffer_name clock_split_[incr split_count] -net_name clock_split_$split_count
+    }
+    puts "[$net getName]: [llength $loads] loads split over [llength $groups] buffers"
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+
+# an upper level that reaches some sinks directly gives them slow edges over
+# its long wire, so those sinks get a buffer beside them
+estimate_parasitics -placement
+foreach net [tree_nets 1] {
+    set slow {}
+    foreach iterm [net_loads $net] {
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        if {[get_property [sta_pin $iterm] slew_max] > $cts_sink_slew} {
+            lappend slow $iterm
+        }
+    }
+    foreach group [expr {[llength $slow] ? [clusters $slow] : {}}] {
+        insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer \
+            -load_pins [lmap iterm $group {sta_pin $iterm}] -location [centroid $group] \
+            -buffer_name clock_sink_[incr sink_count] -net_name clock_sink_$sink_count
+    }
+}
+puts "[expr {[info exists sink_count] ? $sink_count : 0}] buffers for slow sinks"
+detailed_placement
+
+proc clock_means {corner} {
+    estimate_parasitics -placement
+    set means {}
+    dict for {clock arrivals} [register_arrivals $corner] {
+        dict set means $clock [mean [lmap entry $arrivals {lindex $entry 1}]]
+    }
+    return $means
+}
+
+# other clocks delayed at their ports to the reference insertion
+set means [clock_means slow]
+foreach clock [dict keys $means] {
+    if {$clock eq $clock_reference} continue
+    set port [$block findBTerm $clock]
+    lassign [box_microns $block [[lindex [$port getBPins] 0] getBBox]] x0 y0 x1 y1
+    lassign [box_microns $block [$block getCoreArea]] cx0 cy0 cx1 cy1
+    set x [expr {min(max(($x0 + $x1) / 2, $cx0 + 5), $cx1 - 5)}]
+    set y [expr {min(max(($y0 + $y1) / 2, $cy0 + 5), $cy1 - 5)}]
+    set start [dict get $means $clock]
+    set added 0
+    set step 0.0
+    while {1} {
+        set needed [expr {[dict get $means $clock_reference] - [dict get $means $clock]}]
+        if {$needed < max($balance_tolerance, $step / 2)} break
+        set count [expr {$added ? max(1, round($needed / $step)) : 1}]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_delay_buffer \
+                -location [list $x $y] -buffer_name ${clock}_delay_$added -net_name ${clock}_delayed_$added
+            incr added
+        }
+        set means [clock_means slow]
+        set step [expr {([dict get $means $clock] - $start) / $added}]
+        if {$added > 40} {
+            error "$clock needs more than 40 buffers to reach the insertion of $clock_reference"
+        }
+    }
+    puts [format "%s delayed by %.3f ns in %d buffers" $clock [expr {[dict get $means $clock] - $start}] $added]
+}
+detailed_placement
+
+# a branch is a leaf buffer for each cluster of its sinks under a top buffer
+# that moves to its tap, so that a long wire to the tap never reaches the
+# sinks themselves
+proc branch_buffer {loads} {
+    global block cts_branch_buffer branch_count
+    set buffer [new_buffer clock_branch_[incr branch_count] $cts_branch_buffer {*}[centroid $loads]]
+    set net [odb::dbNet_create $block [$buffer getName]]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $loads {
+        $iterm connect $net
+    }
+    return $buffer
+}
+
+proc build_branch {sinks} {
+    global cts_cluster_size
+    set groups [clusters $sinks]
+    if {[llength $groups] > $cts_cluster_size} {
+        error "a branch of [llength $sinks] sinks needs more than two levels"
+    }
+    branch_buffer [lmap group $groups {[branch_buffer $group] findITerm A}]
+}
+
+set branch_top {}
+dict for {branch sinks} $branch_sinks {
+    dict set branch_top $branch [build_branch $sinks]
+}
+
+# the nets that can take one more load, with the places of their drivers and
+# the arrivals there
+proc tap_candidates {corner} {
+    global cts_cluster_size
+    set found {}
+    foreach net [tree_nets 0] {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        set loads [llength [net_loads $net]]
+        if {![llength $drivers] || $loads >= $cts_cluster_size} continue
+        set arrival [clock_arrival [sta_pin [lindex $drivers 0]] $corner]
+        if {[llength $arrival]} {
+            lappend found [list $net {*}[pin_place [lindex $drivers 0]] {*}$arrival $loads]
+        }
+    }
+    return $found
+}
+
+proc sink_arrival {sinks corner} {
+    mean [lmap iterm $sinks {lindex [clock_arrival [sta_pin $iterm] $corner] 1}]
+}
+
+# a branch's top buffer moves beside the driver of its tap
+proc attach {branch candidate} {
+    global block branch_top
+    lassign $candidate net x y
+    set top [dict get $branch_top $branch]
+    set input [$top findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect $net
+    $top setLocation [dbu $block $x] [dbu $block $y]
+}
+
+# each branch is tried on the taps whose estimated arrival at its sinks comes
+# nearest the schedule, and keeps the one that measures nearest it at both
+# corners
+set means [clock_means slow]
+set candidates [tap_candidates slow]
+set trials {}
+dict for {branch sinks} $branch_sinks {
+    lassign $branch group clock
+    set target [expr {[dict get $means $clock] + [lindex [dict get $branch_offset $branch] 0]}]
+    set places [lmap iterm $sinks {pin_place $iterm}]
+    set x [mean [lmap place $places {lindex $place 0}]]
+    set y [mean [lmap place $places {lindex $place 1}]]
+    set delay 0.3
+    set ranked {}
+    foreach candidate $candidates {
+        lassign $candidate net cx cy tap_clock arrival loads
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$tap_clock ne $clock || $distance > $tap_reach || $loads >= $cts_cluster_size - 1} continue
+        lappend ranked [list [expr {abs($arrival + $delay + $tap_wire_delay * $distance - $target)}] $candidate]
+    }
+    if {![llength $ranked]} {
+        error "no tap on $clock within $tap_reach um of the branch of $group"
+    }
+    dict set trials $branch [lmap entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$tap_trials - 1}]] {lindex $entry 1}]
+}
+
+set best {}
+for {set trial 0} {$trial < $tap_trials} {incr trial} {
+    dict for {branch options} $trials {
+        if {$trial < [llength $options]} {
+            attach $branch [lindex $options $trial]
+        }
+    }
+    set means [dict create slow [clock_means slow] fast [clock_means fast]]
+    dict for {branch options} $trials {
+        if {$trial >= [llength $options]} continue
+        lassign $branch group clock
+        set misses [lmap corner {slow fast} planned [dict get $branch_offset $branch] {
+            expr {[sink_arrival [dict get $branch_sinks $branch] $corner] - [dict get $means $corner $clock] - $planned}
+        }]
+        set miss [expr {abs([lindex $misses 0]) + abs([lindex $misses 1])}]
+        if {![dict exists $best $branch] || $miss < [lindex [dict get $best $branch] 0]} {
+            dict set best $branch [list $miss [lindex $options $trial] $misses]
+        }
+    }
+}
+dict for {branch choice} $best {
+    lassign $choice miss candidate misses
+    attach $branch $candidate
+    puts [format "%-56s tap %-36s offset error %6.3f ns slow, %6.3f ns fast" $branch \
+        [[lindex $candidate 0] getName] {*}$misses]
+}
+detailed_placement
+
+# repair against the built tree
+set ::clock_tree_built 1
+read_checked_sdc sdc/func.sdc
+estimate_parasitics -placement
+report_timing_summary $build/reports/6_cts_before
+
+foreach port $hold_branch_inputs {
+    set net [[$block findBTerm $port] getNet]
+    set loads [net_loads $net]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    set registers [lmap iterm [net_loads $net] {
+        expr {[[[$iterm getInst] getMaster] getName] eq $scan_flop && [[$iterm getMTerm] getName] eq "D" ? [sta_pin $iterm] : [continue]}
+    }]
+    if {![llength $registers]} {
+        error "$port reaches no register directly"
+    }
+    insert_buffer -net [$net getName] -buffer_cell [lindex $pass_buffer 0] -load_pins $registers \
+        -buffer_name ${port}_register -net_name ${port}_register
+}
+
+repair_setup_hold
+repair_setup_hold
+detailed_placement
+check_placement -verbose
+
+# hold buffers against the standard cells
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {[microns $block [$master getWidth]] * [microns $block [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_cells
+    }
+}
+set hold_report [format "hold cells %d, %.0f um2 of %.0f um2 standard cells (%.2f%%, budget %.0f%%)" \
+    $hold_cells $hold_area $cell_area [expr {100 * $hold_area / $cell_area}] [expr {100 * $hold_budget}]]
+puts $hold_report
+set channel [open $build/reports/6_cts_hold.txt w]
+puts $channel $hold_report
+close $channel
+
+estimate_parasitics -placement
+report_clock_arrivals $build/reports/6_cts_clocks.txt
+report_timing_summary $build/reports/6_cts
+require_constrained
+report_design_area
+write_db $build/6_cts.odb

@@ -1,0 +1,92 @@
+source flow/settings.tcl
+source flow/util.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/8_route.odb
+read_corners
+set_wire_model
+set block [ord::get_db_block]
+set_dont_use $place_dont_use
+read_extracted 8_route
+report_timing_summary $build/reports/9_eco_before
+
+# hold is judged with the chains' shift paths too
+set setup [worst_slack -max]
+free_test_ports
+set hold [worst_slack -min]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts [format "routed setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
+
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+    puts "no repair needed"
+    file copy -force $build/reports/8_route_drc.rpt $build/reports/9_eco_drc.rpt
+    file copy -force $build/reports/8_route_antennas.rpt $build/reports/9_eco_antennas.rpt
+} else {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set connections {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    }
+
+    global_route -start_incremental
+    if {$setup < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    }
+    free_test_ports
+    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -max_buffer_percent 10
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+    # only new and resized cells move
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name] &&
+                [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+
+    # wires of nets whose pins changed or moved are routed again
+    set touched {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {![dict exists $connections $name] ||
+                [dict get $connections $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]} {
+            dict set touched $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] &&
+                [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "[dict size $touched] nets routed again"
+    global_connect
+    global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
+    route_clean $build/reports/9_eco
+}
+
+report_design_area
+write_db $build/9_eco.odb

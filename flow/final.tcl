@@ -1,0 +1,17 @@
+source flow/settings.tcl
+source flow/util.tcl
+set build $::env(FLOW_BUILD)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $build/9_eco.odb
+set block [ord::get_db_block]
+
+# plain fill, because the kit's decap cells break Metal1 spacing
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+report_design_area
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
