@@ -24,7 +24,8 @@ random order.  The scan inputs are held at 0.
    * - interface
      - driver
    * - demodulator
-     - offers a word in every ``clk_dmd`` cycle, or with random gaps.  Words
+     - offers a word in every ``clk_dmd`` cycle, or with random gaps, or
+       after a set pause before a chosen word.  Words
        other than start words carry a random ``dmd_seq``.  On ``rst_dmd_n``
        the demodulator restarts at the next subpacket, or sends the tail of
        the cut one, and offers its word through the reset.
@@ -38,13 +39,22 @@ random order.  The scan inputs are held at 0.
        cycles, or held low.
    * - registers
      - an AXI4-Lite master with independent address, data and response
-       delays.  Writes and reads may be in flight together.
+       delays.  Writes and reads may be in flight together.  Up to four
+       writes may be queued, and their address and data channels run on
+       their own, so the data of a write can lead its address and the
+       next write's data can follow at once.
 
 The testbench also checks the port rules.  ``dec_valid`` and the decoder word
 must hold until the transfer, and AXI responses likewise.  No port may take a
 transfer while the logic behind it is in reset, and ``dmd_ready`` must fall
 within 3 ``clk_dmd`` cycles of ``rst_core_n``.  ``desc_ready`` must stay low
 for the first 500 ``clk_core`` cycles after ``rst_core_n`` (the clear sweep).
+An access to any register but ``ID`` must be answered with SLVERR when its
+response is given more than two ``clk_cfg`` cycles after ``rst_core_n`` is
+asserted and no later than eight ``clk_cfg`` cycles after the release.  The
+two cycles allow for the synchronizer that carries the reset into
+``clk_cfg``, and the response time is taken at the edge that raised
+``s_axi_bvalid`` or ``s_axi_rvalid``.
 No output may be unknown after reset, which only a four-state simulator can
 show.
 
@@ -93,7 +103,7 @@ Runs
      - all users' long codes set, eight descriptors with N = L = 2048 and
        ``new_packet`` each, then 36 of mixed N, m and L, queued ahead.  The
        demodulator runs at full rate and the decoder never stalls.  Prints
-       both figures below.
+       both figures below, and fails on a low ``lane_rate``.
      - R4, R14, S3
    * - ``forward``
      - case file: m = 2 with J = 4 to 20, so that a word recurs 1 to 5 cycles
@@ -101,6 +111,11 @@ Runs
        apart; N = 80 with J = 20; a process combined under another m at once;
        softer-handoff copies of one subpacket; store-back and an immediate
        load.  Then groups of m = 2 subpackets held until all are in the FIFO.
+       Then 32 pairs with N = 32 on one process, mostly 4 to 7, where the
+       first subpacket's second word follows a pause of 6 to 18 ``clk_dmd``
+       cycles and the second subpacket changes m and comes at once.  In a
+       quarter of them the process that differs in bit 2 alone runs a
+       subpacket of its own in between.
      - R1, R3
    * - ``saturate``
      - case file: repetition to +127 and -128 with mask 0 and with a full
@@ -116,8 +131,8 @@ Runs
    * - ``backpressure``
      - random ``dec_ready``, then long gaps.  A descriptor for process 2
        while its stream-only readout is stalled, with ``STATUS`` showing the
-       process busy.  Early termination, then a new packet on the same
-       process.
+       process busy and ``AVAIL_CYCLES`` standing still.  Early termination,
+       then a new packet on the same process.
      - R2, R4, R8, R9
    * - ``axi``
      - ``ID``, ``STATUS``, read-only registers under writes, unmapped and
@@ -125,7 +140,12 @@ Runs
        write and a read offered in one cycle, writes with reads in flight,
        store-back read back in ``STATE``, store-back followed at once by a
        load of the same user, a mask written while its subpacket waits in
-       the FIFO, ``ERROR`` write-one-to-clear, counters.
+       the FIFO, ``ERROR`` write-one-to-clear, counters.  ``AVAIL_CYCLES``
+       must stand still while the combiner is idle, while a descriptor waits
+       for its first word and while an open subpacket waits for its next
+       word.  Eight pairs of writes with the first write's data 3 to 6
+       cycles ahead of its address and the second write's data offered
+       right after, each register read back, then every mask and state.
      - R3
    * - ``errors``
      - each legality rule once (an illegal descriptor must not clear its
@@ -145,8 +165,9 @@ Runs
    * - ``reset_core``
      - ``rst_core_n`` in mid-traffic with descriptors queued ahead, a full
        FIFO emptied, a sweep over 14 ``clk_core`` cycles of a register write,
-       which must not come back after the reset, and a sweep over 10 cycles
-       after a word.
+       which must not come back after the reset, a sweep over 16 cycles of a
+       register read, which must return the register's value if it is
+       answered with OKAY, and a sweep over 10 cycles after a word.
      - R6, R7, S1, S2
    * - ``reset_cfg``
      - traffic runs while ``rst_cfg_n`` is swept over 24 ``clk_core`` cycles
@@ -185,7 +206,8 @@ The ``workload`` run prints two figures.
    * - ``lane_rate``
      - ``VALUES / (4 x AVAIL_CYCLES)``, from the two registers read over AXI
        at the end of the run.  ``VALUES`` is checked against the scoreboard
-       first.
+       first.  The run fails when it is below 0.99, which leaves room for
+       the one-cycle stalls that readouts may cause.
    * - ``handoff_cycles``
      - the largest number of ``clk_core`` periods, rounded up, from the
        ``clk_dmd`` edge that took the last word of a subpacket to the
@@ -220,6 +242,8 @@ Known limits
 
 A register write that meets a store-back of the same user in one cycle, the
 bound of 17 cycles on a readout's wait, and the saturation of
-``ERROR_COUNT`` at 0xFFFF are not reached by any run.  The sums are checked
-only through readouts, so a fault in sums that no later readout covers goes
-unseen.  Under Verilator the checks for unknown outputs cannot fail.
+``ERROR_COUNT`` at 0xFFFF are not reached by any run.  The FIFO's capacity
+is not given by the specification, so no run checks how many words it takes
+before ``dmd_ready`` falls.  The sums are checked only through readouts, so a
+fault in sums that no later readout covers goes unseen.  Under Verilator the
+checks for unknown outputs cannot fail.
