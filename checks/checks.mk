@@ -47,8 +47,9 @@ define check_run
 	@{ $(3); } > $(CHECKS_OUT)/$(2).log 2>&1; status=$$?; \
 	grep -E '^  |^(PASS|FAIL) $(1):' $(CHECKS_OUT)/$(2).log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS $(1):' $(CHECKS_OUT)/$(2).log; then \
-		grep -q '^FAIL $(1):' $(CHECKS_OUT)/$(2).log || echo "FAIL $(1): stopped with status $$status" \
-			"($$(grep -v '^make' $(CHECKS_OUT)/$(2).log | grep . | tail -n 1)), see $(CHECKS_OUT)/$(2).log"; \
+		reason=$$(grep -i -m 1 'error' $(CHECKS_OUT)/$(2).log || grep -v '^make' $(CHECKS_OUT)/$(2).log | grep . | tail -n 1); \
+		grep -q '^FAIL $(1):' $(CHECKS_OUT)/$(2).log || \
+			echo "FAIL $(1): stopped with status $$status ($$reason), see $(CHECKS_OUT)/$(2).log"; \
 		exit 1; \
 	fi
 endef
@@ -57,25 +58,25 @@ endef
 CHECKS_ODB_READABLE := { test -r $(CHECK_ODB) || { echo "cannot read $(CHECK_ODB)"; false; }; }
 $(CHECKS_OUT)/arrivals/%.tsv: $(CHECK_ODB) checks/clock_arrival.tcl sdc/func.sdc flow/settings.tcl
 	@mkdir -p $(@D)
-	CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_ODB=$(CHECK_ODB) CHECK_ARRIVALS=$@ \
+	@CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_ODB=$(CHECK_ODB) CHECK_ARRIVALS=$@ \
 		$(CHECKS_OPENROAD) checks/clock_arrival.tcl > $(basename $@).log 2>&1 \
 		|| { grep '^Error' $(basename $@).log || tail -n 5 $(basename $@).log; exit 1; }
 
 clock_skew:
 	$(call check_run,clock_skew,clock_skew,$(CHECKS_ODB_READABLE) \
 		&& $(CHECKS_MAKE) -j 2 $(CHECKS_ARRIVALS) \
-		&& python3 checks/clock_skew.py --limit $(CHECK_SKEW_NS) $(CHECKS_ARRIVALS))
+		&& python3 -B checks/clock_skew.py --limit $(CHECK_SKEW_NS) $(CHECKS_ARRIVALS))
 
 insertion:
 	$(call check_run,insertion,insertion,$(CHECKS_ODB_READABLE) \
 		&& $(CHECKS_MAKE) -j 2 $(CHECKS_ARRIVALS) \
-		&& python3 checks/insertion.py --limit $(CHECK_INSERTION_NS) --planned-mean $(CHECK_CORE_MEAN_NS) \
+		&& python3 -B checks/insertion.py --limit $(CHECK_INSERTION_NS) --planned-mean $(CHECK_CORE_MEAN_NS) \
 		$(CHECKS_ARRIVALS))
 
 offsets:
 	$(call check_run,offsets,offsets,$(CHECKS_ODB_READABLE) \
 		&& $(CHECKS_MAKE) -j 2 $(CHECKS_ARRIVALS) \
-		&& python3 checks/offsets.py --tolerance $(CHECK_OFFSET_NS) $(CHECKS_ARRIVALS))
+		&& python3 -B checks/offsets.py --tolerance $(CHECK_OFFSET_NS) $(CHECKS_ARRIVALS))
 
 hold_area:
 	$(call check_run,hold_area,hold_area,CHECK_ODB=$(CHECK_ODB) CHECK_REFERENCE_ODB=$(CHECK_REFERENCE_ODB) \
@@ -104,15 +105,15 @@ tm2_spacing:
 # copy of the cell models delays every flop and latch output by 100 ps
 $(CHECKS_CELLS): $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	@mkdir -p $(@D)
-	sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
+	@sed -e 's/buf (Q, int_fwire_IQ);/buf #0.1 (Q, int_fwire_IQ);/' \
 		-e 's/buf (Q_N, int_fwire_IQN);/buf #0.1 (Q_N, int_fwire_IQN);/' $< > $@.new
-	grep -q 'buf #0.1 (Q,' $@.new
-	mv $@.new $@
+	@grep -q 'buf #0.1 (Q,' $@.new
+	@mv $@.new $@
 
 scan_shift: $(CHECKS_CELLS)
 	$(call check_run,scan_shift,scan_shift,CHECK_ODB=$(CHECK_SCAN_ODB) CHECK_NETLIST=$(CHECKS_OUT)/scan/netlist.v \
 		$(CHECKS_OPENROAD) checks/write_netlist.tcl \
-		&& python3 checks/scan_shift.py --chains $(CHECK_CHAINS) --netlist $(CHECKS_OUT)/scan/netlist.v \
+		&& python3 -B checks/scan_shift.py --chains $(CHECK_CHAINS) --netlist $(CHECKS_OUT)/scan/netlist.v \
 		--work $(CHECKS_OUT)/scan --timeout $(CHECK_TIMEOUT) $(CHECKS_MODELS))
 
 reset_x: reset_x_synth reset_x_final

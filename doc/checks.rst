@@ -16,8 +16,8 @@ Running the checks
 
 ``make checks`` runs all of them and names those that failed.  ``make NAME``
 runs one, for example ``make clock_skew``, and ``make reset_x`` runs both
-reset checks.  No check rebuilds a flow stage: each reads the files that are
-there.  The inputs default to the flow's files and can be given on the
+reset checks.  A check never rebuilds a flow stage and reads the files as
+they are.  The inputs default to the flow's files and can be given on the
 command line:
 
 .. list-table::
@@ -33,7 +33,8 @@ command line:
      - ``4_place.odb``
      - hold_area
    * - ``CHECK_SCAN_ODB``
-     - the first of ``final.odb``, ``6_cts.odb`` and ``5_scan.odb``
+     - the first of ``final.odb``, ``6_cts.odb`` and ``5_scan.odb`` that
+       exists
      - scan_shift
    * - ``CHECK_CHAINS``
      - ``scan_chains.txt``
