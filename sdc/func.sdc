@@ -63,12 +63,21 @@ set_input_delay -clock clk_core -min 0.0 [get_ports dec_ready]
 set_output_delay -clock clk_core -max [expr {0.65 * 8.70}] $dec_outputs
 set_output_delay -clock clk_core -min 0.0 $dec_outputs
 
-# test ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# test ports, each chain's ports on its own clock (chains 0 to 7 clk_core, 8 clk_cfg, 9 clk_dmd)
+set test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max [expr {0.50 * 8.70}] $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
-set_output_delay {*}$core_outside -max [expr {0.50 * 8.70}] [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_outside -max [expr {0.50 * 8.70}] $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max [expr {0.50 * 17.40}] [get_ports scan_in[8]]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports scan_in[8]]
+set_output_delay {*}$cfg_outside -max [expr {0.50 * 17.40}] [get_ports scan_out[8]]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports scan_out[8]]
+set_input_delay {*}$dmd_outside -max [expr {0.50 * 12.715}] [get_ports scan_in[9]]
+set_input_delay {*}$dmd_outside -min 0.0 [get_ports scan_in[9]]
+set_output_delay {*}$dmd_outside -max [expr {0.50 * 12.715}] [get_ports scan_out[9]]
+set_output_delay {*}$dmd_outside -min 0.0 [get_ports scan_out[9]]
 
 # resets
 set reset_ports [get_ports {rst_core_n rst_cfg_n rst_dmd_n}]

@@ -32,11 +32,21 @@ set dmd_outside [at_mean_arrival clk_dmd]
 set budget [expr {0.50 * 40.0}]
 
 # scan chains
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# chains 0 to 7 on clk_core, 8 on clk_cfg, 9 on clk_dmd
+set scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_outside -max $budget $scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $scan_inputs
-set_output_delay {*}$core_outside -max $budget [get_ports scan_out[*]]
-set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out[*]]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_outside -max $budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$cfg_outside -max $budget [get_ports scan_in[8]]
+set_input_delay {*}$cfg_outside -min 0.0 [get_ports scan_in[8]]
+set_output_delay {*}$cfg_outside -max $budget [get_ports scan_out[8]]
+set_output_delay {*}$cfg_outside -min 0.0 [get_ports scan_out[8]]
+set_input_delay {*}$dmd_outside -max $budget [get_ports scan_in[9]]
+set_input_delay {*}$dmd_outside -min 0.0 [get_ports scan_in[9]]
+set_output_delay {*}$dmd_outside -max $budget [get_ports scan_out[9]]
+set_output_delay {*}$dmd_outside -min 0.0 [get_ports scan_out[9]]
 
 # demodulator
 set dmd_inputs [get_ports {dmd_valid dmd_data[*] dmd_sop dmd_seq[*]}]

@@ -18,3 +18,31 @@ sdc = ["sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/shift.sdc"]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register slave answers only OKAY (00) and SLVERR (10), whose low bits are both 0"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched into ten chains after placement; the RTL declares the scan ports and ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.rd_gray", "u_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per word, into two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_cfg_n", "rst_dmd_n"]
+reason = "asynchronous reset ports into their own reset synchronizers, and into the two-stage copies that clear the FIFO pointers and the register transfer synchronously in the other domains"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_cfg_n", "rst_dmd_n"]
+reason = "in scan shift the reset synchronizers are bypassed to the raw ports, which the tester holds released"
