@@ -158,3 +158,9 @@ check-floor: $(FLOW_BUILD)/4_place.odb | $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/check_floor.tcl 2>&1 | tee $(FLOW_LOGS)/check_floor.log
 
 FORCE:
+
+# the small picture of the final layout that the README shows
+readme-image: $(FLOW_BUILD)/final.odb
+	export QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) FLOW_STAGE=final FLOW_IMAGE=readme.png FLOW_RESOLUTION=4.0; \
+		$(call flow_stage,image)
+	cp $(FLOW_BUILD)/readme.png runs/layout.png
