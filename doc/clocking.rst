@@ -40,7 +40,58 @@ that clock, each pin taken midway between its early and late arrival.  The
 macros' clock pins are left out.  The port budgets of the constraints count
 from the register nearest this mean.
 
-TREE_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean (ns)
+     - outside the schedule (ns)
+     - spread (ns)
+     - latest register (ns)
+   * - ``clk_core``
+     - slow
+     - 5051
+     - 1.880
+     - 1.687 to 2.286
+     - 0.599
+     - 2.286
+   * - ``clk_core``
+     - fast
+     - 5051
+     - 0.796
+     - 0.716 to 1.030
+     - 0.314
+     - 1.030
+   * - ``clk_cfg``
+     - slow
+     - 120
+     - 1.747
+     - 1.737 to 1.755
+     - 0.018
+     - 1.755
+   * - ``clk_cfg``
+     - fast
+     - 120
+     - 0.738
+     - 0.732 to 0.743
+     - 0.011
+     - 0.743
+   * - ``clk_dmd``
+     - slow
+     - 79
+     - 1.771
+     - 1.765 to 1.780
+     - 0.015
+     - 1.780
+   * - ``clk_dmd``
+     - fast
+     - 79
+     - 0.746
+     - 0.743 to 0.750
+     - 0.007
+     - 0.750
 
 The skew among the registers outside the schedule is the spread of the row
 "outside the schedule".  The limit is 0.6 ns, and no register may be
@@ -56,7 +107,53 @@ were -0.40 ns slow and -0.20 ns fast for the SRAM clock pins and -0.30 ns and
 values in the table, and every offset must stay within 150 ps of them in
 extracted timing.
 
-SCHEDULE_TABLE
+The figures are from the flow's clock report of the layout that the first full sign-off run read (runs 04 and 05), with parasitics estimated from the routed wires; the measured offsets are group means, and the project's offset check judges the macro pins one by one in extracted timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - pins
+     - planned, slow / fast (ns)
+     - measured, slow / fast (ns)
+     - worst error (ps)
+   * - bank clock pins
+     - ``clk_core``
+     - 16
+     - -0.40 / -0.20
+     - -0.456 / -0.180
+     - 56
+   * - FIFO port B
+     - ``clk_core``
+     - 1
+     - -0.40 / -0.20
+     - -0.491 / -0.202
+     - 91
+   * - FIFO port A
+     - ``clk_dmd``
+     - 1
+     - -0.40 / -0.20
+     - -0.345 / -0.150
+     - 55
+   * - east output registers
+     - ``clk_core``
+     - 42
+     - -0.30 / -0.15
+     - -0.311 / -0.113
+     - 37
+   * - long-code state
+     - ``clk_core``
+     - 42
+     - +0.00 / +0.00
+     - +0.031 / +0.008
+     - 31
+   * - lane word registers
+     - ``clk_core``
+     - 256
+     - +0.00 / +0.00
+     - +0.000 / -0.003
+     - 3
 
 The groups with a planned offset of 0 are ordinary sinks of the tree, and
 their rows only show where the tree put them.  The paths behind each group
@@ -114,6 +211,18 @@ The trial at both corners prefers taps with short wires for this reason.
 Hold cells
 ----------
 
-HOLD_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - hold cells
+     - 203
+   * - hold-cell area
+     - 3,306 um2
+   * - standard-cell area
+     - 603,288 um2
+   * - share
+     - 0.55%
 
 The budget for hold cells is 8% of the standard-cell area.

@@ -11,75 +11,19 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $place_dont_use
 
+proc port_place {port} {
+    global block
+    lassign [box_microns $block [[lindex [$port getBPins] 0] getBBox]] x0 y0 x1 y1
+    lassign [box_microns $block [$block getCoreArea]] cx0 cy0 cx1 cy1
+    list [expr {min(max(($x0 + $x1) / 2, $cx0 + 5), $cx1 - 5)}] [expr {min(max(($y0 + $y1) / 2, $cy0 + 5), $cy1 - 5)}]
+}
+
 proc new_buffer {name master x y} {
     global block db
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setLocation [dbu $block $x] [dbu $block $y]
     $inst setPlacementStatus PLACED
     return $inst
-}
-
-proc pin_place {iterm} {
-    global block
-    lassign [$iterm getAvgXY] found x y
-    list [microns $block $x] [microns $block $y]
-}
-
-# the nets of each clock's tree below its port, through buffers and, where
-# asked, through clock gates
-proc tree_nets {gated} {
-    global block
-    set found {}
-    set nets {}
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getNet] ne "NULL" && [llength [get_clocks -quiet [$bterm getName]]]} {
-            lappend nets [$bterm getNet]
-        }
-    }
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[$iterm isOutputSignal] || [string match clock_branch_* [$inst getName]]} continue
-            if {[string match sg13g2_buf_* $master]} {
-                lappend nets [[$inst findITerm X] getNet]
-            } elseif {$gated && [$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-            }
-        }
-    }
-    return $found
-}
-
-proc net_loads {net} {
-    lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
-}
-
-# sinks in clusters of at most the cluster size, cut along the longer side
-# of their spread
-proc clusters {iterms} {
-    global cts_cluster_size
-    set places [lmap iterm $iterms {pin_place $iterm}]
-    set xs [lmap place $places {lindex $place 0}]
-    set ys [lmap place $places {lindex $place 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lmap entry [lsort -real -index 1 [lmap iterm $iterms place $places {list $iterm [lindex $place $axis]}]] {lindex $entry 0}]
-    set count [expr {int(ceil([llength $sorted] / double($cts_cluster_size)))}]
-    set size [expr {int(ceil([llength $sorted] / double($count)))}]
-    set found {}
-    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
-        lappend found [lrange $sorted $first [expr {$first + $size - 1}]]
-    }
-    return $found
-}
-
-proc centroid {iterms} {
-    set places [lmap iterm $iterms {pin_place $iterm}]
-    list [mean [lmap place $places {lindex $place 0}]] [mean [lmap place $places {lindex $place 1}]]
 }
 
 # scheduled sinks held off the tree, a branch for each macro and one for each
@@ -122,6 +66,14 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
 
+# each clock port drives its trunk through a buffer beside the pin, and not
+# over the whole trunk from the driver outside
+foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+    set port [$block findBTerm $clock]
+    insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_root_buffer -location [port_place $port] \
+        -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
+}
+
 # the tree builder can leave a short upper level unbuffered, with more loads
 # on one net than the kit's fanout limit, so those loads get a level of their
 # own in clusters
@@ -130,33 +82,15 @@ foreach net [tree_nets 1] {
     if {[llength $loads] <= $cts_cluster_size} continue
     set groups [clusters $loads]
     foreach group $groups {
-        insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer \
-            -load_pins [lmap iterm $group {sta_pin $iterm}] -location [centroid $group] \
-            -buffer_name clock_split_[incr split_count] -net_name clock_split_$split_count
+        buffer_loads $net $group $cts_root_buffer clock_split_[incr split_count]
     }
     puts "[$net getName]: [llength $loads] loads split over [llength $groups] buffers"
 }
 detailed_placement
 set_propagated_clock [all_clocks]
 
-# an upper level that reaches some sinks directly gives them slow edges over
-# its long wire, so those sinks get a buffer beside them
 estimate_parasitics -placement
-foreach net [tree_nets 1] {
-    set slow {}
-    foreach iterm [net_loads $net] {
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-        if {[get_property [sta_pin $iterm] slew_max] > $cts_sink_slew} {
-            lappend slow $iterm
-        }
-    }
-    foreach group [expr {[llength $slow] ? [clusters $slow] : {}}] {
-        insert_buffer -net [$net getName] -buffer_cell $cts_root_buffer \
-            -load_pins [lmap iterm $group {sta_pin $iterm}] -location [centroid $group] \
-            -buffer_name clock_sink_[incr sink_count] -net_name clock_sink_$sink_count
-    }
-}
-puts "[expr {[info exists sink_count] ? $sink_count : 0}] buffers for slow sinks"
+repair_clock_slew clock_sink
 detailed_placement
 
 proc clock_means {corner} {
@@ -173,10 +107,6 @@ set means [clock_means slow]
 foreach clock [dict keys $means] {
     if {$clock eq $clock_reference} continue
     set port [$block findBTerm $clock]
-    lassign [box_microns $block [[lindex [$port getBPins] 0] getBBox]] x0 y0 x1 y1
-    lassign [box_microns $block [$block getCoreArea]] cx0 cy0 cx1 cy1
-    set x [expr {min(max(($x0 + $x1) / 2, $cx0 + 5), $cx1 - 5)}]
-    set y [expr {min(max(($y0 + $y1) / 2, $cy0 + 5), $cy1 - 5)}]
     set start [dict get $means $clock]
     set added 0
     set step 0.0
@@ -186,7 +116,7 @@ foreach clock [dict keys $means] {
         set count [expr {$added ? max(1, round($needed / $step)) : 1}]
         for {set i 0} {$i < $count} {incr i} {
             insert_buffer -net [[$port getNet] getName] -buffer_cell $cts_delay_buffer \
-                -location [list $x $y] -buffer_name ${clock}_delay_$added -net_name ${clock}_delayed_$added
+                -location [port_place $port] -buffer_name ${clock}_delay_$added -net_name ${clock}_delay_net_$added
             incr added
         }
         set means [clock_means slow]
@@ -205,7 +135,7 @@ detailed_placement
 proc branch_buffer {loads} {
     global block cts_branch_buffer branch_count
     set buffer [new_buffer clock_branch_[incr branch_count] $cts_branch_buffer {*}[centroid $loads]]
-    set net [odb::dbNet_create $block [$buffer getName]]
+    set net [odb::dbNet_create $block clock_branch_net_$branch_count]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach iterm $loads {
@@ -335,7 +265,7 @@ foreach port $hold_branch_inputs {
         error "$port reaches no register directly"
     }
     insert_buffer -net [$net getName] -buffer_cell [lindex $pass_buffer 0] -load_pins $registers \
-        -buffer_name ${port}_register -net_name ${port}_register
+        -buffer_name ${port}_register -net_name ${port}_register_net
 }
 
 repair_setup_hold

@@ -16,9 +16,12 @@ set setup [worst_slack -max]
 free_test_ports
 set hold [worst_slack -min]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-puts [format "routed setup slack %.3f ns, hold slack %.3f ns" $setup $hold]
+tee -quiet -variable violators {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set electrical [regexp -all {VIOLATED} $violators]
+puts [format "routed setup slack %.3f ns, hold slack %.3f ns, %d slew, capacitance or fanout violations" \
+    $setup $hold $electrical]
 
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical} {
     puts "no repair needed"
     file copy -force $build/reports/8_route_drc.rpt $build/reports/9_eco_drc.rpt
     file copy -force $build/reports/8_route_antennas.rpt $build/reports/9_eco_antennas.rpt
@@ -34,6 +37,7 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} {
     }
 
     global_route -start_incremental
+    repair_design
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     }

@@ -6,6 +6,17 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $build/9_eco.odb
 set block [ord::get_db_block]
 
+# a net named like an instance loses its parasitics in SPEF, whose node
+# names then read as instance pins
+set names {}
+foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+}
+set clashes [lmap net [$block getNets] {expr {[dict exists $names [$net getName]] ? [$net getName] : [continue]}}]
+if {[llength $clashes]} {
+    error "[llength $clashes] nets are named like instances, such as [lindex $clashes 0]"
+}
+
 # plain fill, because the kit's decap cells break Metal1 spacing
 filler_placement $fill_cells
 global_connect

@@ -17,16 +17,27 @@ foreach {layer adjustment} $layer_adjustment {
 }
 
 # congestion is reported here, not fixed, so the stage always writes its result
-global_route -allow_congestion -verbose \
-    -congestion_report_file $build/reports/7_groute_congestion.rpt
+proc route_globally {} {
+    global build
+    global_route -allow_congestion -verbose \
+        -congestion_report_file $build/reports/7_groute_congestion.rpt
+    estimate_parasitics -global_routing
+}
+route_globally
 
 # the reference registers are picked again with routed estimates
-estimate_parasitics -global_routing
 read_checked_sdc sdc/func.sdc
 report_timing_summary $build/reports/7_groute_before
 
+# detours around the macros show on the clock nets once routed, and the
+# loads they slow get buffers, after which everything is routed again
+repair_clock_slew clock_repeat
+detailed_placement
+route_globally
+
 # repair on routed estimates, with the changed nets routed again
 global_route -start_incremental
+repair_design
 repair_setup_hold
 repair_setup_hold
 detailed_placement

@@ -27,11 +27,10 @@ foreach inst [$block getInsts] {
         incr hold_cells
     }
 }
-set wire 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        incr wire [[$net getWire] getLength]
-    }
+tee -variable lengths {report_wire_length -summary -detailed_route}
+set wire 0.0
+foreach {line layer length} [regexp -all -inline -line {^(Metal\d)\s+([\d.]+)um} $lengths] {
+    set wire [expr {$wire + $length}]
 }
 set channel [open $build/reports/9_eco_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]
@@ -42,7 +41,7 @@ set summary [open $build/reports/final_summary.txt w]
 puts $summary [format "standard cells      %d, %.0f um2" $cells $cell_area]
 puts $summary [format "hold cells          %d, %.0f um2, %.2f%% of standard cells" $hold_cells $hold_area \
     [expr {100 * $hold_area / $cell_area}]]
-puts $summary [format "signal wire         %.0f um" [microns $block $wire]]
+puts $summary [format "signal wire         %.0f um" $wire]
 puts $summary "router markers      $markers"
 puts $summary "antenna violations  $antennas"
 close $summary

@@ -150,7 +150,7 @@ set tap_trials 10
 
 # timing repair
 set setup_margin 0.05
-set hold_margin 0.03
+set hold_margin 0.05
 set hold_budget 0.08
 # a pin-referenced input whose register needs a whole insertion delay of hold
 # cells, which a buffer of the register's own keeps off the input's other loads

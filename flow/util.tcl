@@ -160,6 +160,105 @@ proc sta_pin {iterm} {
     get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
 
+proc pin_place {iterm} {
+    global block
+    lassign [$iterm getAvgXY] found x y
+    list [microns $block $x] [microns $block $y]
+}
+
+# the nets of each clock's tree below its port, through buffers and, where
+# asked, through clock gates
+proc tree_nets {gated} {
+    global block
+    set found {}
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getNet] ne "NULL" && [llength [get_clocks -quiet [$bterm getName]]]} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$iterm isOutputSignal] || [string match clock_branch_* [$inst getName]]} continue
+            if {[string match sg13g2_buf_* $master]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {$gated && [$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc net_loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
+}
+
+# sinks in clusters of at most the cluster size, cut along the longer side
+# of their spread
+proc clusters {iterms} {
+    global cts_cluster_size
+    set places [lmap iterm $iterms {pin_place $iterm}]
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap entry [lsort -real -index 1 [lmap iterm $iterms place $places {list $iterm [lindex $place $axis]}]] {lindex $entry 0}]
+    set count [expr {int(ceil([llength $sorted] / double($cts_cluster_size)))}]
+    set size [expr {int(ceil([llength $sorted] / double($count)))}]
+    set found {}
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend found [lrange $sorted $first [expr {$first + $size - 1}]]
+    }
+    return $found
+}
+
+proc centroid {iterms} {
+    set places [lmap iterm $iterms {pin_place $iterm}]
+    list [mean [lmap place $places {lindex $place 0}]] [mean [lmap place $places {lindex $place 1}]]
+}
+
+# a tree net that reaches some of its loads over a long wire gives them slow
+# edges, so those loads get a buffer beside them
+proc repair_clock_slew {prefix} {
+    global cts_sink_slew cts_root_buffer
+    set count 0
+    foreach net [tree_nets 1] {
+        set slow [lmap iterm [net_loads $net] {
+            expr {[get_property [sta_pin $iterm] slew_max] > $cts_sink_slew ? $iterm : [continue]}
+        }]
+        if {![llength $slow]} continue
+        foreach group [clusters $slow] {
+            buffer_loads $net $group $cts_root_buffer ${prefix}_[incr count]
+        }
+    }
+    puts "$count buffers for slow clock edges"
+}
+
+# a buffer beside a group of a net's loads, written into the database
+# directly, because insert_buffer stops on a single load given a location
+proc buffer_loads {net loads master name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    lassign [centroid $loads] x y
+    $buffer setLocation [dbu $block $x] [dbu $block $y]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType [$net getSigType]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    return $buffer
+}
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }

@@ -7,4 +7,64 @@ Cell area is the standard-cell area without fill, in um2.  Figures before
 routing are estimates from placement or global routing, and figures after
 it come from extracted parasitics.
 
-RUN_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC markers
+     - cell area
+   * - 01
+     - c8b6eea
+     - global route
+     - -0.175
+     - -0.263
+     - -0.230
+     - 0
+     - 
+     - 556,428
+   * - 02
+     - 273d5db (trials)
+     - clock tree
+     - 0.086
+     - 0
+     - 0.031
+     - 
+     - 
+     - 600,358
+   * - 03
+     - 273d5db (scratch folder)
+     - final, GDS
+     - 0.233
+     - 0
+     - 0.020
+     - 0
+     - 0
+     - 602,056
+   * - 04
+     - 5a76916
+     - sign-off
+     - 0.384
+     - 0
+     - 0.030
+     - 0
+     - 0
+     - 603,288
+   * - 05
+     - 5a76916
+     - sign-off
+     - 0.384
+     - 0
+     - 0.030
+     - 0
+     - 0
+     - 603,288
+
+Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
+configuration faults were then fixed, and 05 the run after those fixes, with
+only ``electrical`` and ``record`` failing.

@@ -9,18 +9,19 @@ implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
 
 ![layout](runs/layout.png)
 
-**Status: routed to GDS, not signed off.** The first full sign-off run gives
-SIGNOFF FAIL with two open items, both listed in `signoff/pending`:
-macro pin capacitance and slew (`electrical`), and the missing
-`runs/signoff.csv` row (`record`). Every other check of `signoff` passes,
-and so do the project's own checks. The RTL is frozen (see below).
+**Status: routed to GDS, not signed off.** The full sign-off run on the
+routed layout (run 05 in `runs/`) gives SIGNOFF FAIL: 28 checks pass, and
+the two that fail are listed in `signoff/pending`: macro pin capacitance and
+slew (`electrical`), and the missing `runs/signoff.csv` row (`record`). The
+project's own checks all pass. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures are from the first full sign-off run and `make checks` on the
-layout built by the flow of commit 273d5db with the clock-tree and report
-changes committed after it (runs 03 and 04 in `runs/`). Timing is with
-extracted parasitics, 5% OCV and the specification's uncertainties.
+Figures are from sign-off run 05 and `make checks` on one layout, built by
+the flow between commits 273d5db and 5a76916. The clock-tree, routing and
+ECO scripts committed after that were revised for the `electrical` item and
+have not yet been run to a full sign-off. Timing is with extracted
+parasitics, 5% OCV and the specification's uncertainties.
 
 | target | specification | measured |
 |---|---|---|
