@@ -26,12 +26,12 @@ test-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/$(DESIGN)/4_place.odb
 
 # the whole layout from a clean checkout, the sign-off command and the
-# project's own checks, which all run before the result is given
+# project's own checks; the command's exit status waits beside its report
+# until the checks have run
 signoff: final
-	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; echo $$? > build/signoff/full/exit
+	$(MAKE) checks
+	exit $$(cat build/signoff/full/exit)
 
 clean:
 	rm -rf build/*

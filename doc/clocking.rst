@@ -7,10 +7,8 @@ and ``clk_dmd`` on the west edge beside the demodulator pins.  The three
 trees are brought to one insertion delay, and the SRAM clock pins and the
 east output registers are then attached to them earlier than the registers,
 by the offsets of the skew schedule below.  The tree is built after the scan
-chains are stitched and before global routing.  Figures marked as estimates
-are from the placed design with estimated wires, the others from the routed
-design with extracted parasitics.  Both come from the run named in the runs
-table as the full flow run.
+chains are stitched and before global routing.  The figures below are from
+the routed design of run 08 in the runs table, with extracted parasitics.
 
 Trees
 -----
@@ -24,8 +22,11 @@ builder:
 - a net with more than eight loads, which the builder leaves where an upper
   level is too short to buffer, gets its loads in clusters of eight under
   buffers of their own
-- a register or clock gate that an upper level reaches directly, with a slew
-  over 150 ps at the slow corner, gets a buffer beside it
+- a register or clock gate that an upper level reaches directly, with a
+  slew over 150 ps at the slow corner, gets a buffer beside it
+
+The second repair runs again on the estimates of global routing, where
+detours around the macros show.
 
 ``clk_cfg`` and ``clk_dmd`` reach few registers, and their own trees are
 shallow.  Each gets a chain of ``sg13g2_buf_4`` at its port that brings its
@@ -53,45 +54,45 @@ from the register nearest this mean.
    * - ``clk_core``
      - slow
      - 5051
-     - 1.880
-     - 1.687 to 2.286
-     - 0.599
-     - 2.286
+     - 1.868
+     - 1.625 to 2.140
+     - 0.515
+     - 2.140
    * - ``clk_core``
      - fast
      - 5051
-     - 0.796
-     - 0.716 to 1.030
-     - 0.314
-     - 1.030
+     - 0.790
+     - 0.691 to 0.969
+     - 0.278
+     - 0.969
    * - ``clk_cfg``
      - slow
      - 120
-     - 1.747
-     - 1.737 to 1.755
-     - 0.018
-     - 1.755
+     - 1.778
+     - 1.771 to 1.795
+     - 0.024
+     - 1.795
    * - ``clk_cfg``
      - fast
      - 120
-     - 0.738
-     - 0.732 to 0.743
+     - 0.762
+     - 0.757 to 0.768
      - 0.011
-     - 0.743
+     - 0.768
    * - ``clk_dmd``
      - slow
      - 79
-     - 1.771
-     - 1.765 to 1.780
-     - 0.015
-     - 1.780
+     - 1.856
+     - 1.846 to 1.865
+     - 0.019
+     - 1.865
    * - ``clk_dmd``
      - fast
      - 79
-     - 0.746
-     - 0.743 to 0.750
-     - 0.007
-     - 0.750
+     - 0.778
+     - 0.773 to 0.783
+     - 0.010
+     - 0.783
 
 The skew among the registers outside the schedule is the spread of the row
 "outside the schedule".  The limit is 0.6 ns, and no register may be
@@ -107,7 +108,13 @@ were -0.40 ns slow and -0.20 ns fast for the SRAM clock pins and -0.30 ns and
 values in the table, and every offset must stay within 150 ps of them in
 extracted timing.
 
-The figures are from the flow's clock report of the layout that the first full sign-off run read (runs 04 and 05), with parasitics estimated from the routed wires; the measured offsets are group means, and the project's offset check judges the macro pins one by one in extracted timing.
+The first tree's offsets are group means on the placed design with
+estimated wires, from the clock tree stage's report.  The measured offsets
+are group means in extracted timing, from the flow's final clock report.
+The last column is the largest distance of a single pin from its planned
+offset at either corner.  The clock pins of bank 6 come out at -0.58 ns at
+the slow corner, 176 ps earlier than planned and over the 150 ps that the
+plan allows, and those of bank 5 at -0.53 ns.
 
 .. list-table::
    :header-rows: 1
@@ -116,44 +123,51 @@ The figures are from the flow's clock report of the layout that the first full s
      - clock
      - pins
      - planned, slow / fast (ns)
+     - first tree, estimated (ns)
      - measured, slow / fast (ns)
-     - worst error (ps)
+     - worst pin error (ps)
    * - bank clock pins
      - ``clk_core``
      - 16
      - -0.40 / -0.20
-     - -0.456 / -0.180
-     - 56
+     - -0.435 / -0.172
+     - -0.446 / -0.178
+     - 176
    * - FIFO port B
      - ``clk_core``
      - 1
      - -0.40 / -0.20
-     - -0.491 / -0.202
-     - 91
+     - -0.440 / -0.187
+     - -0.390 / -0.155
+     - 45
    * - FIFO port A
      - ``clk_dmd``
      - 1
      - -0.40 / -0.20
-     - -0.345 / -0.150
-     - 55
+     - -0.450 / -0.192
+     - -0.429 / -0.183
+     - 29
    * - east output registers
      - ``clk_core``
      - 42
      - -0.30 / -0.15
-     - -0.311 / -0.113
-     - 37
+     - -0.304 / -0.108
+     - -0.286 / -0.094
+     - 62
    * - long-code state
      - ``clk_core``
      - 42
      - +0.00 / +0.00
-     - +0.031 / +0.008
-     - 31
+     - +0.045 / +0.021
+     - -0.003 / -0.006
+     - 133
    * - lane word registers
      - ``clk_core``
      - 256
      - +0.00 / +0.00
-     - +0.000 / -0.003
-     - 3
+     - -0.010 / -0.006
+     - -0.003 / -0.005
+     - 79
 
 The groups with a planned offset of 0 are ordinary sinks of the tree, and
 their rows only show where the tree put them.  The paths behind each group
@@ -208,6 +222,12 @@ The branches' wires do not scale with the corner as the buffers do, so a
 branch with a long wire reaches less of its slow offset at the fast corner.
 The trial at both corners prefers taps with short wires for this reason.
 
+Routing moves the offsets by up to 0.15 ns from the tree stage's estimate.
+The ECO stage measures every macro branch in extracted timing, and a branch
+that arrives more than 0.10 ns earlier than planned at the slow corner gets
+one ``sg13g2_buf_4`` ahead of its upper buffer for each 0.12 ns.  A branch
+that arrives late is left as it is.
+
 Hold cells
 ----------
 
@@ -217,12 +237,12 @@ Hold cells
    * - figure
      - value
    * - hold cells
-     - 203
+     - 212
    * - hold-cell area
-     - 3,306 um2
+     - 3,462 um2
    * - standard-cell area
-     - 603,288 um2
+     - 604,400 um2
    * - share
-     - 0.55%
+     - 0.57%
 
 The budget for hold cells is 8% of the standard-cell area.

@@ -184,6 +184,12 @@ halo of 20 um on each side.
      - 426.61
      - 60
 
+After global placement, every register that takes a macro output or drives
+a macro input is moved beside that pin, just outside the halo, and
+legalization spreads these registers along the pin channel.  The macro's
+read data allow 64 fF and its inputs a slew of 0.6 ns, which short wires
+meet, and the far side of these registers is the crossbar's one-cycle hop.
+
 The rows are cut 20 um around every macro, which makes the halo.  The four
 channels between neighbouring banks of the north and south rows carry the
 ports and the clock trunks into the core, so each is covered over the height
@@ -351,9 +357,10 @@ Metal1 to Metal5 have tracks at 0.48 um in x and 0.42 um in y from the die
 origin, which matches the cells' pin grid.  TopMetal1 keeps the kit's
 2.28 um tracks, and TopMetal2 has none.  Global routing reduces the capacity of
 Metal2 by 65%, of Metal3 by 50% and of Metal4 and Metal5 by 15%, which keeps
-congestion away from the lower layers where the cell pins are.  In the run
-above, global routing finished without overflow, with 37% of Metal2 and 39%
-of Metal3 in use.
+congestion away from the lower layers where the cell pins are.  Global
+routing of the placed design in the run above finished without overflow,
+with 37% of Metal2 and 39% of Metal3 in use, and after the clock tree and
+repair it uses 40% and 43%, again without overflow.
 
 Stages
 ------
@@ -401,13 +408,16 @@ has changed.
      - ``abstract.tcl``, ``model.tcl``
      - the hand-off views in ``views/``
 
-Global routing estimates its own timing and repairs it, then puts diodes on
-nets that break the antenna rule.  Detailed routing alternates with diodes
-until the antenna check is clean, three times at most.  The ECO stage reads
-the routed design with its extracted parasitics and repairs only where setup
-or hold slack is under 0.02 ns at either corner.  It then routes the changed
-nets again, which makes the router go over the whole design.  Fill uses
-plain filler cells.
+Global routing buffers the clock sinks that its estimates show with slow
+edges, routes again, and repairs slew, capacitance and fanout with 40% of
+each limit in hand before it repairs timing.  It then puts diodes on nets
+that break the antenna rule.  Detailed routing alternates with diodes until
+the antenna check is clean, three times at most.  The ECO stage reads the
+routed design with its extracted parasitics and repairs only where setup or
+hold slack is under 0.02 ns at either corner, where an electrical limit
+fails, or where a macro's clock arrives more than 0.10 ns earlier than the
+skew schedule plans.  It then routes the changed nets again, which makes the
+router go over the whole design.  Fill uses plain filler cells.
 
 The hand-off views are the GDS, an abstract LEF, a Liberty timing model for
 the slow and for the fast corner (each written in a session that loads that

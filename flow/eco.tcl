@@ -21,7 +21,40 @@ set electrical [regexp -all {VIOLATED} $violators]
 puts [format "routed setup slack %.3f ns, hold slack %.3f ns, %d slew, capacitance or fanout violations" \
     $setup $hold $electrical]
 
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical} {
+# a macro branch of the skew schedule that came out early gets buffers ahead
+# of its top buffer, the routed wires being slower or faster than the clock
+# tree stage estimated
+set means {}
+dict for {clock entries} [register_arrivals slow] {
+    dict set means $clock [mean [lmap entry $entries {lindex $entry 1}]]
+}
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$net getName] has no driver"
+}
+set early {}
+foreach {group slow fast kind sinks} $skew_schedule {
+    if {$kind ne "hang"} continue
+    foreach inst [macro_instances $block] {
+        foreach {pattern pin} $sinks {
+            if {![string match $pattern [plain_name $inst]]} continue
+            set iterm [$inst findITerm $pin]
+            lassign [clock_arrival [sta_pin $iterm] slow] clock arrival
+            set miss [expr {$arrival - [dict get $means $clock] - $slow}]
+            set top [[driver [[[[driver [$iterm getNet]] getInst] findITerm A] getNet]] getInst]
+            if {$miss < -$eco_offset_tolerance} {
+                dict set early $top [expr {[dict exists $early $top] ? min($miss, [dict get $early $top]) : $miss}]
+            }
+        }
+    }
+}
+puts "[dict size $early] macro branches early by more than $eco_offset_tolerance ns"
+
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical && ![dict size $early]} {
     puts "no repair needed"
     file copy -force $build/reports/8_route_drc.rpt $build/reports/9_eco_drc.rpt
     file copy -force $build/reports/8_route_antennas.rpt $build/reports/9_eco_antennas.rpt
@@ -37,6 +70,14 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical} {
     }
 
     global_route -start_incremental
+    dict for {top miss} $early {
+        set input [$top findITerm A]
+        for {set step 0} {$step < max(1, round(-$miss / $eco_offset_step))} {incr step} {
+            insert_buffer -net [[$input getNet] getName] -load_pins [sta_pin $input] -buffer_cell $cts_delay_buffer \
+                -buffer_name [$top getName]_delay_$step -net_name [$top getName]_delay_net_$step
+        }
+        puts [format "%s early by %.3f ns, %d buffers ahead" [$top getName] [expr {-$miss}] $step]
+    }
     repair_design
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal

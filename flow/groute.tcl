@@ -30,14 +30,17 @@ read_checked_sdc sdc/func.sdc
 report_timing_summary $build/reports/7_groute_before
 
 # detours around the macros show on the clock nets once routed, and the
-# loads they slow get buffers, after which everything is routed again
+# loads they slow get buffers, after which everything is routed again; the
+# estimates go back to placement first, which the routed ones would not
+# survive
 repair_clock_slew clock_repeat
+estimate_parasitics -placement
 detailed_placement
 route_globally
 
 # repair on routed estimates, with the changed nets routed again
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_setup_hold
 repair_setup_hold
 detailed_placement

@@ -54,6 +54,28 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
 
 global_placement -density $place_density -timing_driven -routability_driven
 
+# a register that takes a macro's output or drives one of its inputs stands
+# beside that pin, outside the halo in the bank's pin channel, because the
+# macro's read data allow 64 fF and its inputs a slew of 0.6 ns, and the
+# crossbar gives the far side of these registers a whole cycle
+foreach macro [macro_instances $block] {
+    lassign [box_microns $block [$macro getBBox]] x0 y0 x1 y1
+    set above [expr {[$macro getOrient] eq "MX"}]
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            set flop [$other getInst]
+            if {[[$flop getMaster] getName] ne $scan_flop} continue
+            set pin [[$other getMTerm] getName]
+            if {!([$iterm isOutputSignal] && $pin eq "D") && !([$iterm isInputSignal] && $pin eq "Q")} continue
+            lassign [$iterm getAvgXY] found x y
+            set height [microns $block [[$flop getMaster] getHeight]]
+            set y [expr {$above ? $y1 + $macro_halo : $y0 - $macro_halo - $height}]
+            $flop setLocation $x [dbu $block $y]
+        }
+    }
+}
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -38,7 +38,7 @@ foreach inst [join [dict values $flops]] {
 }
 set following [dict values $followers]
 
-# rows of bands, west to east on odd bands and back on even ones
+# bands of rows, walked west to east and back in turn
 proc serpentine {units direction} {
     global scan_band_height
     set bands {}

@@ -155,9 +155,16 @@ set hold_budget 0.08
 # a pin-referenced input whose register needs a whole insertion delay of hold
 # cells, which a buffer of the register's own keeps off the input's other loads
 set hold_branch_inputs {dec_ready}
+# global routing underestimates the extracted load of long nets by up to
+# 45%, so its electrical repair keeps this much of each limit in hand
+set repair_slew_margin 40
+set repair_cap_margin 40
 # a routed block is repaired only below these slacks, and then up to them
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
+# a macro branch more than this early gets a buffer for each step of delay
+set eco_offset_tolerance 0.10
+set eco_offset_step 0.12
 
 # routing
 set signal_layer_min Metal2

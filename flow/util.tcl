@@ -223,15 +223,19 @@ proc centroid {iterms} {
     list [mean [lmap place $places {lindex $place 0}]] [mean [lmap place $places {lindex $place 1}]]
 }
 
-# a tree net that reaches some of its loads over a long wire gives them slow
-# edges, so those loads get a buffer beside them
+# a tree net that reaches some of its sinks over a long wire gives them slow
+# edges, so those sinks get a buffer beside them
 proc repair_clock_slew {prefix} {
     global cts_sink_slew cts_root_buffer
     set count 0
     foreach net [tree_nets 1] {
-        set slow [lmap iterm [net_loads $net] {
-            expr {[get_property [sta_pin $iterm] slew_max] > $cts_sink_slew ? $iterm : [continue]}
-        }]
+        set slow {}
+        foreach iterm [net_loads $net] {
+            if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+            if {[get_property [sta_pin $iterm] slew_max] > $cts_sink_slew} {
+                lappend slow $iterm
+            }
+        }
         if {![llength $slow]} continue
         foreach group [clusters $slow] {
             buffer_loads $net $group $cts_root_buffer ${prefix}_[incr count]

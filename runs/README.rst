@@ -64,7 +64,37 @@ it come from extracted parasitics.
      - 0
      - 0
      - 603,288
+   * - 06
+     - after 702b2a6
+     - final
+     - -0.120
+     - -0.120
+     - 0.020
+     - 0
+     - 0
+     - 605,970
+   * - 07
+     - after 702b2a6
+     - final
+     - 0.238
+     - 0
+     - 0.021
+     - 0
+     - 0
+     - 602,110
+   * - 08
+     - after 702b2a6
+     - sign-off
+     - 0.237
+     - 0
+     - 0.037
+     - 0
+     - 0
+     - 604,400
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
-only ``electrical`` and ``record`` failing.
+only ``electrical`` and ``record`` failing.  Runs 06 to 08 are full runs of
+the flow in its own build folder, each with the changes that the run before
+it decided, and run 08 is the layout of the hand-off views and of the latest
+sign-off run.
