@@ -4,6 +4,8 @@ DESIGN := harq_combiner
 CONFIG := signoff/$(DESIGN).toml
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
+# a whole run writes its row to runs/signoff.csv; a release run adds --release
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: all test test-function test-flow test-early model signoff clean
 
@@ -29,7 +31,7 @@ test-early: place
 # project's own checks; the command's exit status waits beside its report
 # until the checks have run
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; echo $$? > build/signoff/full/exit
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > build/signoff/full/exit
 	$(MAKE) checks
 	exit $$(cat build/signoff/full/exit)
 

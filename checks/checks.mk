@@ -56,7 +56,7 @@ endef
 
 # clock arrivals, once for each database and corner
 CHECKS_ODB_READABLE := { test -r $(CHECK_ODB) || { echo "cannot read $(CHECK_ODB)"; false; }; }
-$(CHECKS_OUT)/arrivals/%.tsv: $(CHECK_ODB) checks/clock_arrival.tcl sdc/func.sdc flow/settings.tcl
+$(CHECKS_OUT)/arrivals/%.tsv: $(CHECK_ODB) checks/clock_arrival.tcl sdc/func.sdc flow/settings.tcl flow/skew_schedule.csv
 	@mkdir -p $(@D)
 	@CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_ODB=$(CHECK_ODB) CHECK_ARRIVALS=$@ \
 		$(CHECKS_OPENROAD) checks/clock_arrival.tcl > $(basename $@).log 2>&1 \
@@ -73,10 +73,14 @@ insertion:
 		&& python3 -B checks/insertion.py --limit $(CHECK_INSERTION_NS) --planned-mean $(CHECK_CORE_MEAN_NS) \
 		$(CHECKS_ARRIVALS))
 
+# each row's error against the design margin is only reported
+CHECK_SCHEDULE ?= flow/skew_schedule.csv
+CHECK_OFFSET_MARGIN_NS := 0.100
 offsets:
 	$(call check_run,offsets,offsets,$(CHECKS_ODB_READABLE) \
 		&& $(CHECKS_MAKE) -j 2 $(CHECKS_ARRIVALS) \
-		&& python3 -B checks/offsets.py --tolerance $(CHECK_OFFSET_NS) $(CHECKS_ARRIVALS))
+		&& python3 -B checks/offsets.py --tolerance $(CHECK_OFFSET_NS) --margin $(CHECK_OFFSET_MARGIN_NS) \
+		--schedule $(CHECK_SCHEDULE) $(CHECKS_ARRIVALS))
 
 hold_area:
 	$(call check_run,hold_area,hold_area,CHECK_ODB=$(CHECK_ODB) CHECK_REFERENCE_ODB=$(CHECK_REFERENCE_ODB) \

@@ -81,17 +81,17 @@ if {$routed} {
     }
 }
 
-# the skew schedule's group of each pin, if any
-proc schedule_group {pin} {
-    global skew_schedule
+# the skew schedule's row of each pin, if any
+proc schedule_row {pin} {
+    global skew_rows
     set name [get_full_name $pin]
     set slash [string last / $name]
-    set inst [string range $name 0 [expr {$slash - 1}]]
+    set inst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]
     set port [string range $name [expr {$slash + 1}] end]
-    foreach {group slow fast placement sinks} $skew_schedule {
+    foreach {row branch slow fast kind sinks} $skew_rows {
         foreach {pattern sink} $sinks {
             if {$port eq $sink && [string match $pattern $inst]} {
-                return [list $group $slow $fast $placement]
+                return [list $row $slow $fast $kind]
             }
         }
     }
@@ -103,10 +103,11 @@ set channel [open $output.new w]
 puts $channel "# database $database"
 puts $channel "# corner $corner"
 puts $channel "# parasitics $source"
-foreach {group slow fast placement sinks} $skew_schedule {
-    puts $channel "# group $group"
+puts $channel "# schedule $skew_schedule_file"
+foreach {row branch slow fast kind sinks} $skew_rows {
+    puts $channel "# row $row"
 }
-puts $channel "pin\tkind\tclock\tearly_ns\tlate_ns\tgroup\tplanned_ns\tplacement"
+puts $channel "pin\tkind\tclock\tearly_ns\tlate_ns\trow\tplanned_ns\tplacement"
 foreach pin [all_registers -clock_pins] {
     set clocks [get_property $pin clocks]
     set clock [expr {[llength $clocks] == 1 ? [get_name [lindex $clocks 0]] : "-"}]
@@ -117,14 +118,14 @@ foreach pin [all_registers -clock_pins] {
         set late -
     }
     set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master ? "macro" : "register"}]
-    set entry [schedule_group $pin]
+    set entry [schedule_row $pin]
     if {[llength $entry]} {
-        lassign $entry group slow fast placement
+        lassign $entry row slow fast placement
         set planned [expr {$corner eq "slow" ? $slow : $fast}]
     } else {
-        lassign {- - -} group planned placement
+        lassign {- - -} row planned placement
     }
-    puts $channel [join [list [get_full_name $pin] $kind $clock $early $late $group $planned $placement] \t]
+    puts $channel [join [list [get_full_name $pin] $kind $clock $early $late $row $planned $placement] \t]
 }
 close $channel
 file rename -force $output.new $output

@@ -131,11 +131,11 @@ the database, the SDC, the flow settings or the script change.
 Skew schedule
 -------------
 
-The planned offsets are read from one table, ``skew_schedule`` in
-``flow/settings.tcl``, which the clock tree script also reads.  Each group in
-it gives its planned offset from the mean of its own clock at the slow and
-the fast corner, its clock pins as instance patterns and pin names, and its
-placement:
+The planned offsets are read from one table, ``flow/skew_schedule.csv``,
+which the flow settings also read for the clock tree and ECO stages.  Each row
+gives its planned offset from the mean of its own clock at the slow and the
+fast corner, its clock pins as instance patterns and a pin name, its branch,
+and its placement:
 
 * A group that hangs (the macro clock pins and the east output registers) is
   held off the tree and attached to it afterwards.  Each of its pins has a

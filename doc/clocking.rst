@@ -102,98 +102,262 @@ Skew schedule
 -------------
 
 Offsets are measured from the mean arrival of the pin's own clock.  They are
-made of buffer delay and scale with the corner.  The plan's first estimates
-were -0.40 ns slow and -0.20 ns fast for the SRAM clock pins and -0.30 ns and
--0.15 ns for the east output registers.  The tree as built gives the planned
-values in the table, and every offset must stay within 150 ps of them in
-extracted timing.
+made of buffer delay and scale with the corner, so each is planned at both
+corners.  The plan is kept in ``flow/skew_schedule.csv``, with one row for
+each of the 18 SRAM clock pins and one for each register group that the tree
+offsets or holds at the mean.  The clock-tree stage, the ECO stage and the
+offset check all read this file.  Rows that hang are held off the tree and
+attached to it at their offset, and rows on the tree are only measured.  The
+rows of one branch share its upper buffer, which keeps the two clock pins of
+a bank together.
 
-The first tree's offsets are group means on the placed design with
-estimated wires, from the clock tree stage's report.  The measured offsets
-are group means in extracted timing, from the flow's final clock report.
-The last column is the largest distance of a single pin from its planned
-offset at either corner.  The clock pins of bank 6 come out at -0.58 ns at
-the slow corner, 176 ps earlier than planned and over the 150 ps that the
-plan allows, and those of bank 5 at -0.53 ns.
+The file has a header line and these columns:
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - clock
-     - pins
+   * - column
+     - content
+   * - ``row``
+     - the row's name
+   * - ``instances``, ``pin``
+     - instance patterns, matched against names without escapes, and the
+       clock pin of each
+   * - ``branch``
+     - the branch that the row's pins share
+   * - ``slow_ns``, ``fast_ns``
+     - the planned offset at each corner
+   * - ``kind``
+     - ``hang`` or ``tree``
+   * - ``setup_from``, ``setup_to``, ``hold_from``, ``hold_to``
+     - the ends of the setup path that the offset relieves and of the hold
+       path whose check it moves, as patterns of ``instance/pin`` or of
+       ports; ``*`` is any end and ``-`` means the row has no such path
+
+The planned values come from the paths behind them and are not moved toward
+what a tree gives.  Every pin of a row that hangs, and the mean of a row on
+the tree, must stay within 150 ps of the plan in extracted timing.  The design
+aims at 100 ps, and the offset check reports each row's error against that
+margin as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
      - planned, slow / fast (ns)
-     - first tree, estimated (ns)
-     - measured, slow / fast (ns)
-     - worst pin error (ps)
-   * - bank clock pins
-     - ``clk_core``
-     - 16
-     - -0.40 / -0.20
-     - -0.435 / -0.172
-     - -0.446 / -0.178
-     - 176
-   * - FIFO port B
-     - ``clk_core``
-     - 1
-     - -0.40 / -0.20
-     - -0.440 / -0.187
-     - -0.390 / -0.155
-     - 45
-   * - FIFO port A
-     - ``clk_dmd``
-     - 1
-     - -0.40 / -0.20
-     - -0.450 / -0.192
-     - -0.429 / -0.183
-     - 29
-   * - east output registers
-     - ``clk_core``
-     - 42
-     - -0.30 / -0.15
-     - -0.304 / -0.108
-     - -0.286 / -0.094
-     - 62
-   * - long-code state
-     - ``clk_core``
-     - 42
-     - +0.00 / +0.00
-     - +0.045 / +0.021
-     - -0.003 / -0.006
-     - 133
-   * - lane word registers
-     - ``clk_core``
-     - 256
-     - +0.00 / +0.00
-     - -0.010 / -0.006
-     - -0.003 / -0.005
-     - 79
-
-The groups with a planned offset of 0 are ordinary sinks of the tree, and
-their rows only show where the tree put them.  The paths behind each group
-are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
      - path behind the offset
-   * - bank clock pins
+   * - bank port A (read)
+     - -0.40 / -0.20
      - macro read (6.62 ns clock to output at the slow corner) into the
        read-data register beside the macro; the early clock also cuts the
+       input hold of the read address and enables
+   * - bank port B (write)
+     - -0.40 / -0.20
+     - port B only writes, so no setup path gains; the early clock cuts the
        write port's input hold of about 1.0 ns on ``B_DIN`` and ``B_BM``
-   * - FIFO port B
+   * - FIFO port A (write, ``clk_dmd``)
+     - -0.40 / -0.20
+     - the input hold of the FIFO's write port
+   * - FIFO port B (read, ``clk_core``)
+     - -0.40 / -0.20
      - the FIFO's read into ``clk_core``, as for the banks
-   * - FIFO port A
-     - the input hold of the FIFO's write port on ``clk_dmd``
    * - east output registers
+     - -0.30 / -0.15
      - the pin-referenced 65% output budget of the ``dec_*`` ports, which
        leaves at most 2.04 ns of insertion at these registers
    * - long-code state
+     - 0 / 0
      - the one-cycle state loop of ``u_lc.code_state``, held at the mean
-   * - lane word registers
+   * - lane forwarding registers
+     - 0 / 0
      - the one-cycle forwarding loop through ``merged`` and ``fetched`` of
        each lane, held at the mean
+   * - readout ready register
+     - 0 / 0
+     - the pin-referenced input ``dec_ready`` into
+       ``u_readout.ready_before``, held at the mean
+
+The table below gives each row as built.  The measured offset is the mean of
+the row's pins, and the error is that of its worst pin where the row hangs
+and that of the mean where it is on the tree.  The setup path is the worst
+path that the offset relieves, at the slow corner, and the hold path the
+worst one whose check it moves, at the fast corner.
+
+.. skew schedule table begin
+
+This table is generated by ``flow/schedule_table.py`` from
+``flow/skew_schedule.csv`` and the extracted timing of run 08's routed
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - clock
+     - planned, slow / fast (ns)
+     - measured, slow / fast (ns)
+     - error, slow / fast (ps)
+     - setup path relieved, slack at slow (ns)
+     - hold path moved, slack at fast (ns)
+   * - bank 0 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.447 / -0.188
+     - -47 / +12
+     - ``g_bank[0].u_bank.u_sram.u_macro/A_DOUT[18]`` to ``bank_rd_data[18]$_DFF_P_/D``, +0.285
+     - ``g_lane[2].u_lane.rd_addr[3]$_DFF_PN0_/Q`` to ``g_bank[0].u_bank.u_sram.u_macro/A_ADDR[3]``, +0.263
+   * - bank 0 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.447 / -0.188
+     - -47 / +12
+     - none
+     - ``g_bank[0].u_bank.u_sram.b_addr[3]$_DFFE_PN0P_/Q`` to ``g_bank[0].u_bank.u_sram.u_macro/B_ADDR[3]``, +0.090
+   * - bank 1 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.407 / -0.207
+     - -7 / -7
+     - ``g_bank[1].u_bank.u_sram.u_macro/A_DOUT[22]`` to ``bank_rd_data[54]$_DFF_P_/D``, +1.399
+     - ``readout_rd_addr[0]$_DFFE_PN0P_/Q`` to ``g_bank[1].u_bank.u_sram.u_macro/A_ADDR[0]``, +0.224
+   * - bank 1 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.407 / -0.207
+     - -7 / -7
+     - none
+     - ``g_bank[1].u_bank.u_sram.b_addr[4]$_DFFE_PN0P_/Q`` to ``g_bank[1].u_bank.u_sram.u_macro/B_ADDR[4]``, +0.029
+   * - bank 2 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.476 / -0.175
+     - -76 / +25
+     - ``g_bank[2].u_bank.u_sram.u_macro/A_DOUT[0]`` to ``bank_rd_data[64]$_DFF_P_/D``, +1.593
+     - ``g_lane[1].u_lane.rd_addr[1]$_DFF_PN0_/Q`` to ``g_bank[2].u_bank.u_sram.u_macro/A_ADDR[1]``, +0.328
+   * - bank 2 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.476 / -0.175
+     - -76 / +25
+     - none
+     - ``g_bank[2].u_bank.u_sram.b_wdata[8]$_SDFFCE_PN0P_/Q`` to ``g_bank[2].u_bank.u_sram.u_macro/B_DIN[8]``, +0.061
+   * - bank 3 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.374 / -0.125
+     - +26 / +75
+     - ``g_bank[3].u_bank.u_sram.u_macro/A_DOUT[2]`` to ``bank_rd_data[98]$_DFF_P_/D``, +1.456
+     - ``g_lane[1].u_lane.rd_addr[1]$_DFF_PN0_/Q`` to ``g_bank[3].u_bank.u_sram.u_macro/A_ADDR[1]``, +0.252
+   * - bank 3 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.374 / -0.125
+     - +26 / +75
+     - none
+     - ``g_bank[3].u_bank.u_sram.b_wdata[18]$_SDFFCE_PN0P_/Q`` to ``g_bank[3].u_bank.u_sram.u_macro/B_DIN[18]``, +0.095
+   * - bank 4 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.321 / -0.122
+     - +79 / +78
+     - ``g_bank[4].u_bank.u_sram.u_macro/A_DOUT[13]`` to ``bank_rd_data[141]$_DFF_P_/D``, +1.398
+     - ``g_lane[1].u_lane.rd_addr[1]$_DFF_PN0_/Q`` to ``g_bank[4].u_bank.u_sram.u_macro/A_ADDR[1]``, +0.290
+   * - bank 4 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.321 / -0.122
+     - +79 / +78
+     - none
+     - ``g_bank[4].u_bank.u_sram.b_wdata[11]$_SDFFCE_PN0P_/Q`` to ``g_bank[4].u_bank.u_sram.u_macro/B_DIN[11]``, +0.028
+   * - bank 5 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.529 / -0.210
+     - -129 / -10
+     - ``g_bank[5].u_bank.u_sram.u_macro/A_DOUT[2]`` to ``bank_rd_data[162]$_DFF_P_/D``, +0.938
+     - ``readout_rd_addr[3]$_DFFE_PN0P_/Q`` to ``g_bank[5].u_bank.u_sram.u_macro/A_ADDR[3]``, +0.379
+   * - bank 5 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.529 / -0.210
+     - -129 / -10
+     - none
+     - ``g_bank[5].u_bank.u_sram.b_wdata[16]$_SDFFCE_PN0P_/Q`` to ``g_bank[5].u_bank.u_sram.u_macro/B_DIN[16]``, +0.098
+   * - bank 6 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.576 / -0.236
+     - -176 / -36
+     - ``g_bank[6].u_bank.u_sram.u_macro/A_DOUT[1]`` to ``bank_rd_data[193]$_DFF_P_/D``, +1.624
+     - ``g_lane[2].u_lane.rd_addr[0]$_DFF_PN0_/Q`` to ``g_bank[6].u_bank.u_sram.u_macro/A_ADDR[0]``, +0.300
+   * - bank 6 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.576 / -0.236
+     - -176 / -36
+     - none
+     - ``g_bank[6].u_bank.u_sram.b_addr[2]$_DFFE_PN0P_/Q`` to ``g_bank[6].u_bank.u_sram.u_macro/B_ADDR[2]``, +0.026
+   * - bank 7 port A
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.437 / -0.164
+     - -37 / +36
+     - ``g_bank[7].u_bank.u_sram.u_macro/A_DOUT[6]`` to ``bank_rd_data[230]$_DFF_P_/D``, +1.595
+     - ``g_lane[1].u_lane.rd_addr[1]$_DFF_PN0_/Q`` to ``g_bank[7].u_bank.u_sram.u_macro/A_ADDR[1]``, +0.360
+   * - bank 7 port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.437 / -0.164
+     - -37 / +36
+     - none
+     - ``g_bank[7].u_bank.u_sram.b_wdata[4]$_SDFFCE_PN0P_/Q`` to ``g_bank[7].u_bank.u_sram.u_macro/B_DIN[4]``, +0.026
+   * - FIFO port A
+     - ``clk_dmd``
+     - -0.40 / -0.20
+     - -0.429 / -0.183
+     - -29 / +17
+     - none
+     - ``u_fifo.u_sram.a_addr[3]$_SDFFE_PN0P_/Q`` to ``u_fifo.u_sram.u_macro/A_ADDR[3]``, +0.042
+   * - FIFO port B
+     - ``clk_core``
+     - -0.40 / -0.20
+     - -0.390 / -0.155
+     - +10 / +45
+     - ``u_fifo.u_sram.u_macro/B_DOUT[14]`` to ``u_fifo.g_buffer[0].kept[14]$_DFF_P_/D``, +1.396
+     - ``u_fifo.rd_ptr[1]$_SDFFE_PN0P_/Q`` to ``u_fifo.u_sram.u_macro/B_ADDR[1]``, +0.066
+   * - east output registers
+     - ``clk_core``
+     - -0.30 / -0.15
+     - -0.286 / -0.094
+     - +24 / +63
+     - ``dec_data[7]$_DFFE_PN0P_/Q`` to ``dec_data[7]``, +0.219
+     - ``dec_tag[3]$_DFFE_PN0P_/Q`` to ``dec_tag[3]``, +0.815
+   * - long-code state
+     - ``clk_core``
+     - +0.00 / +0.00
+     - -0.003 / -0.006
+     - -3 / -6
+     - ``u_lc.code_state[41]$_DFFE_PN0P_/Q`` to ``u_lc.code_state[34]$_DFFE_PN0P_/D``, +3.767
+     - ``u_lc.code_state[34]$_DFFE_PN0P_/Q`` to ``u_lc.code_state[34]$_DFFE_PN0P_/D``, +0.275
+   * - lane forwarding registers
+     - ``clk_core``
+     - +0.00 / +0.00
+     - -0.003 / -0.005
+     - -3 / -5
+     - ``g_lane[3].u_lane.merged[25]$_DFF_P_/Q`` to ``g_lane[3].u_lane.merged[29]$_DFF_P_/D``, +3.677
+     - ``g_lane[1].u_lane.fetched[7]$_DFF_P_/Q`` to ``g_lane[1].u_lane.merged[7]$_DFF_P_/D``, +0.220
+   * - readout ready register
+     - ``clk_core``
+     - +0.00 / +0.00
+     - -0.049 / -0.021
+     - -48 / -21
+     - ``dec_ready`` to ``u_readout.ready_before$_DFF_PN0_/D``, +0.655
+     - ``dec_ready`` to ``u_readout.ready_before$_DFF_PN0_/D``, +0.514
+
+The largest error is -176 ps, for bank 6 port A and bank 6 port B at the
+slow corner.
+
+.. skew schedule table end
 
 ``dec_ready`` drives the registered ready of the readout and the load
 enable of the east output registers.  Its port is referenced to the clock

@@ -3,20 +3,24 @@ Floorplan and power grid
 
 ``harq_combiner`` is placed flat in one rectangular core, long from west to
 east, with its nine ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros along the
-edges and the combine engine in the centre.  The scripts in ``flow/`` build
-it from the synthesized netlist and find every macro and port by name, so the
-outline, the macro positions and the pin gaps follow the cell area of each
-run.  The figures below are from a run of ``make -f flow/flow.mk flow`` on
-the complete RTL with LANES = 4, whose synthesized netlist holds 24,967
-instances once ABC's buffers are removed.
+edges and the combine engine in the centre.  The outline is fixed at the
+figures that the frozen netlist gave (below), so that a later synthesis
+moves neither the outline nor the pins.  The scripts in ``flow/`` find every
+macro and port by name and place them against that outline.  The derivation
+below is from a run of ``make -f flow/flow.mk flow`` on the complete RTL with
+LANES = 4, whose synthesized netlist holds 24,967 instances once ABC's
+buffers are removed.
 
 Outline
 -------
 
-The core is sized from the synthesized cell area at a starting utilization of
-52%, macros included, in a 1.5:1 rectangle.  ABC's buffers are removed before
-the area is counted, and the scan flops that replace the plain ones come
-after it.
+The core was sized from the frozen netlist's cell area at a starting
+utilization of 52%, macros included, in a 1.5:1 rectangle.  ABC's buffers are
+removed before the area is counted, and the scan flops that replace the plain
+ones come after it.  The die of 2,295.84 um x 1,538.46 um (3,532,008 um2,
+aspect 1.492) is set in the floorplan settings, and the floorplan script and
+the floorplan check report the starting utilization of each run's netlist in
+that fixed core against the planned 52%.
 
 .. list-table::
    :header-rows: 1
@@ -184,11 +188,17 @@ halo of 20 um on each side.
      - 426.61
      - 60
 
-After global placement, every register that takes a macro output or drives
-a macro input is moved beside that pin, just outside the halo, and
-legalization spreads these registers along the pin channel.  The macro's
-read data allow 64 fF and its inputs a slew of 0.6 ns, which short wires
-meet, and the far side of these registers is the crossbar's one-cycle hop.
+Before anything else is placed, the interface cells of every macro (the
+registers that take its read data, and the drivers of its write data, mask,
+address and enables, 750 cells in the nine macros) are found by following
+each signal pin's net, and are packed into the rows of the pin channel, each
+at most 30 um east of its pin and within 45 um past the halo.  They stay
+fixed through global placement, which then draws the crossbar and the lanes
+toward them.  The macro's read data allow 64 fF and its inputs a slew of
+0.6 ns, which these short wires meet, and the far side of the registers is
+the crossbar's one-cycle hop.  The floorplan check finds the same cells again
+on the placed database, through any repair buffers, and fails on one outside
+its channel.
 
 The rows are cut 20 um around every macro, which makes the halo.  The four
 channels between neighbouring banks of the north and south rows carry the
@@ -405,7 +415,9 @@ has changed.
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
        ``final.png`` and the final reports
    * - ``views``
-     - ``abstract.tcl``, ``model.tcl``
+     - ``abstract.tcl``, ``model.tcl``, ``model_check.tcl``,
+       ``standalone_sdc.tcl``, ``check_sdc.tcl``, ``scan_list.py``,
+       ``schedule_timing.tcl``, ``schedule_table.py``
      - the hand-off views in ``views/``
 
 Global routing buffers the clock sinks that its estimates show with slow
@@ -416,13 +428,13 @@ the antenna check is clean, three times at most.  The ECO stage reads the
 routed design with its extracted parasitics and repairs only where setup or
 hold slack is under 0.02 ns at either corner, where an electrical limit
 fails, or where a macro's clock arrives more than 0.10 ns earlier than the
-skew schedule plans.  It then routes the changed nets again, which makes the
+skew schedule plans.  A driver over its capacitance limit gets an
+``sg13g2_buf_8`` beside it that drives its loads, and an input over its slew
+limit gets one beside that pin.  It then routes the changed nets again, which makes the
 router go over the whole design.  Fill uses plain filler cells.
 
-The hand-off views are the GDS, an abstract LEF, a Liberty timing model for
-the slow and for the fast corner (each written in a session that loads that
-corner alone), the final netlist, the extracted parasitics of both corners
-and copies of the two constraint files.  ``make signoff`` builds the layout
+The hand-off views are listed in the README, and the integration notes say
+how each is used.  ``make signoff`` builds the layout
 to ``final`` from a clean checkout, then runs the sign-off command and the
 project's own checks (``make checks``).
 

@@ -104,6 +104,11 @@ if {$placed > $utilization + $utilization_growth || $placed < $utilization} {
     lappend problems [format "placed utilization %.2f%% outside %.0f%% to %.0f%%" [expr {100 * $placed}] \
         [expr {100 * $utilization}] [expr {100 * ($utilization + $utilization_growth)}]]
 }
+lassign [box_microns $block [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+if {abs($die_x1 - $die_x0 - $die_width) > 0.001 || abs($die_y1 - $die_y0 - $die_height) > 0.001} {
+    lappend problems [format "die %.2f x %.2f um, fixed outline %.2f x %.2f um" \
+        [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $die_width $die_height]
+}
 set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 if {abs($aspect - $aspect_ratio) > 0.01} {
     lappend problems [format "core aspect %.3f, planned %.2f west to east" $aspect $aspect_ratio]
@@ -192,6 +197,34 @@ if {!$channels} {
     lappend problems "no channels found between macros"
 }
 verdict channels $problems
+
+# interface cells in the pin channels
+# every register at a macro output and every driver of a macro input,
+# through repair buffers, lies past the halo on the side the pins face,
+# within the channel depth and the slide east of its pin
+set problems {}
+set count 0
+foreach macro [macro_instances $block] {
+    lassign [box_microns $block [$macro getBBox]] mx0 my0 mx1 my1
+    set above [expr {[$macro getOrient] eq "MX"}]
+    dict for {inst iterm} [interface_cells $macro] {
+        incr count
+        lassign [box_microns $block [$inst getBBox]] x0 y0 x1 y1
+        lassign [$iterm getAvgXY] found pin_x
+        set pin_x [microns $block $pin_x]
+        set gap [expr {$above ? $y0 - $my1 : $my0 - $y1}]
+        set slide [expr {max($x0 - $pin_x, $pin_x - $x1, 0)}]
+        if {$gap < $macro_halo - 0.01 || $gap > $macro_halo + $interface_depth || $slide > $interface_slide} {
+            lappend problems [format "%s at %s: %.1f um from the macro, %.1f um beside its pin" \
+                [plain_name $inst] [plain_name $iterm] $gap $slide]
+        }
+    }
+}
+puts [format "      %d interface cells, %d outside their pin channels" $count [llength $problems]]
+if {!$count} {
+    lappend problems "no interface cells found"
+}
+verdict interface $problems
 
 # pin sides
 set problems {}

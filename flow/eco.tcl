@@ -36,6 +36,25 @@ proc driver {net} {
     }
     error "[$net getName] has no driver"
 }
+# extracted slew and capacitance misses, as pins
+proc electrical_misses {check} {
+    tee -quiet -variable lines [list report_check_types $check -violators]
+    set pins [lmap {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $lines] {
+        set name
+    }]
+    if {[llength $pins] != [regexp -all {\(VIOLATED\)} $lines]} {
+        error "report_check_types $check has lines that were not read:\n$lines"
+    }
+    lmap name [lsort -unique $pins] {get_pins $name}
+}
+
+# a driver over its limit drives its loads through a strong buffer beside it
+proc buffer_driver {pin master name} {
+    set net [get_nets -of_objects $pin]
+    insert_buffer -net [get_full_name $net] -buffer_cell $master -location [pin_place [sta::sta_to_db_pin $pin]] \
+        -buffer_name $name -net_name ${name}_net
+}
+
 set early {}
 foreach {group slow fast kind sinks} $skew_schedule {
     if {$kind ne "hang"} continue
@@ -78,7 +97,21 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical && 
         }
         puts [format "%s early by %.3f ns, %d buffers ahead" [$top getName] [expr {-$miss}] $step]
     }
-    repair_design
+    set fixed 0
+    foreach pin [electrical_misses -max_capacitance] {
+        buffer_driver $pin $eco_drive_buffer eco_drive_[incr fixed]
+    }
+    foreach pin [electrical_misses -max_slew] {
+        if {[get_property $pin direction] eq "output"} {
+            buffer_driver $pin $eco_drive_buffer eco_drive_[incr fixed]
+        } else {
+            set net [get_nets -of_objects $pin]
+            insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell $eco_drive_buffer \
+                -location [pin_place [sta::sta_to_db_pin $pin]] \
+                -buffer_name eco_drive_[incr fixed] -net_name eco_drive_net_$fixed
+        }
+    }
+    puts "$fixed buffers for slew and capacitance"
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     }

@@ -29,12 +29,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {floor(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
+puts [format "cells %.0f um2, macros %.0f um2, fixed core %.2f x %.2f um, starting utilization %.2f%% (planned %.0f%%)" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

@@ -13,10 +13,10 @@ export FLOW_BUILD FLOW_THREADS FLOW_TOP FLOW_RTL FLOW_INCLUDES
 
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HASHES := $(FLOW_BUILD)/hashes
-FLOW_COMMON := flow/settings.tcl flow/util.tcl
+FLOW_COMMON := flow/settings.tcl flow/util.tcl flow/skew_schedule.csv
 FLOW_OPENROAD := openroad -no_init -exit
 
-.PHONY: flow synth floorplan place timing scan cts groute route eco final views image check-floor FORCE
+.PHONY: flow synth floorplan place timing scan cts groute route eco final views clocking-table image check-floor FORCE
 
 flow: groute timing image
 synth: $(FLOW_BUILD)/synth.v
@@ -60,9 +60,6 @@ $(eval $(call flow_hashed,extract_final,$(FLOW_BUILD)/final.odb flow/extract.tcl
 $(eval $(call flow_hashed,report,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef flow/report.tcl sdc/func.sdc $(FLOW_COMMON)))
 $(eval $(call flow_hashed,image,$(FLOW_BUILD)/4_place.odb flow/image.tcl))
 $(eval $(call flow_hashed,final_image,$(FLOW_BUILD)/final.odb flow/image.tcl))
-$(eval $(call flow_hashed,abstract,$(FLOW_BUILD)/final.odb flow/abstract.tcl $(FLOW_COMMON)))
-$(eval $(call flow_hashed,model_slow,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef flow/model.tcl sdc/func.sdc $(FLOW_COMMON)))
-$(eval $(call flow_hashed,model_fast,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_fast.spef flow/model.tcl sdc/func.sdc $(FLOW_COMMON)))
 
 # a stage's log takes the script's name, or the second argument
 flow_stage = $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_LOGS)/$(or $(2),$(1)).log 2>&1 \
@@ -128,31 +125,96 @@ $(FLOW_BUILD)/final.png: $(FLOW_HASHES)/final_image.sha
 	export QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) FLOW_STAGE=final FLOW_IMAGE=final.png; \
 		$(call flow_stage,image,final_image)
 
-# hand-off views, each timing model in a session of its own corner
+# hand-off views, each timing model in a session of its own corner; every
+# view is made from the content of its inputs, as the stages are
 FLOW_VIEWS := $(FLOW_BUILD)/views
-views: $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef) \
-	$(FLOW_VIEWS)/func.sdc $(FLOW_VIEWS)/shift.sdc
+FLOW_STA := sta -no_init -exit
+FLOW_VIEW_FILES := $(addprefix $(FLOW_VIEWS)/$(FLOW_TOP),.gds .lef .v _slow.lib _fast.lib _slow.spef _fast.spef \
+	_scan_chains.txt _skew_schedule.csv) $(FLOW_VIEWS)/func.sdc $(FLOW_VIEWS)/shift.sdc
+FLOW_VIEW_CHECKS := $(FLOW_VIEWS)/func_sdc_check.txt $(FLOW_VIEWS)/shift_sdc_check.txt \
+	$(FLOW_VIEWS)/$(FLOW_TOP)_slow_model_check.txt $(FLOW_VIEWS)/$(FLOW_TOP)_fast_model_check.txt
+views: $(FLOW_VIEW_FILES) $(FLOW_VIEW_CHECKS)
+
+flow_sta_stage = $(FLOW_STA) flow/$(1).tcl > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -n 25 $(FLOW_LOGS)/$(2).log; exit 1; }
 
 $(FLOW_VIEWS):
 	mkdir -p $@
 
+# copies of the final database's files
+$(eval $(call flow_hashed,view_gds,$(FLOW_BUILD)/final.gds))
+$(eval $(call flow_hashed,view_netlist,$(FLOW_BUILD)/final.v))
+$(eval $(call flow_hashed,view_spef_slow,$(FLOW_BUILD)/final_slow.spef))
+$(eval $(call flow_hashed,view_spef_fast,$(FLOW_BUILD)/final_fast.spef))
+
+$(FLOW_VIEWS)/$(FLOW_TOP).gds: $(FLOW_HASHES)/view_gds.sha | $(FLOW_VIEWS)
+	cp $(FLOW_BUILD)/final.gds $@
+
+$(FLOW_VIEWS)/$(FLOW_TOP).v: $(FLOW_HASHES)/view_netlist.sha | $(FLOW_VIEWS)
+	cp $(FLOW_BUILD)/final.v $@
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_HASHES)/view_spef_%.sha | $(FLOW_VIEWS)
+	cp $(FLOW_BUILD)/final_$*.spef $@
+
+# abstract
+$(eval $(call flow_hashed,abstract,$(FLOW_BUILD)/final.odb flow/abstract.tcl $(FLOW_COMMON)))
+
 $(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_HASHES)/abstract.sha | $(FLOW_VIEWS)
 	$(call flow_stage,abstract)
+
+# standalone constraints, and their reading in a clean OpenSTA session
+$(foreach mode,func shift,$(eval $(call flow_hashed,sdc_$(mode),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef \
+	$(FLOW_BUILD)/final_fast.spef flow/standalone_sdc.tcl sdc/$(mode).sdc $(FLOW_COMMON))))
+$(foreach mode,func shift,$(eval $(call flow_hashed,sdc_check_$(mode),$(FLOW_VIEWS)/$(mode).sdc \
+	$(FLOW_VIEWS)/$(mode)_sdc_figures.txt $(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_TOP)_slow.spef \
+	$(FLOW_VIEWS)/$(FLOW_TOP)_fast.spef flow/check_sdc.tcl $(FLOW_COMMON))))
+
+$(FLOW_VIEWS)/%.sdc $(FLOW_VIEWS)/%_sdc_figures.txt: $(FLOW_HASHES)/sdc_%.sha | $(FLOW_VIEWS)
+	export FLOW_MODE=$*; $(call flow_stage,standalone_sdc,sdc_$*)
+
+$(FLOW_VIEWS)/%_sdc_check.txt: $(FLOW_HASHES)/sdc_check_%.sha
+	export FLOW_MODE=$*; $(call flow_sta_stage,check_sdc,sdc_check_$*)
+
+# timing models, written from the standalone constraints, and their
+# comparison with the flat netlist
+$(foreach corner,slow fast,$(eval $(call flow_hashed,model_$(corner),$(FLOW_BUILD)/final.odb \
+	$(FLOW_BUILD)/final_$(corner).spef $(FLOW_VIEWS)/func.sdc flow/model.tcl $(FLOW_COMMON))))
+$(foreach corner,slow fast,$(eval $(call flow_hashed,model_check_$(corner),$(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).lib \
+	$(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_TOP)_$(corner).spef flow/model_check.tcl $(FLOW_COMMON))))
 
 $(FLOW_VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_HASHES)/model_%.sha | $(FLOW_VIEWS)
 	export FLOW_CORNER=$*; $(call flow_stage,model,model_$*)
 
-$(FLOW_VIEWS)/$(FLOW_TOP).gds: $(FLOW_BUILD)/final.gds | $(FLOW_VIEWS)
-	cp $< $@
+$(FLOW_VIEWS)/$(FLOW_TOP)_%_model_check.txt: $(FLOW_HASHES)/model_check_%.sha
+	export FLOW_CORNER=$* FLOW_SIDE=flat; $(call flow_sta_stage,model_check,model_check_flat_$*)
+	export FLOW_CORNER=$* FLOW_SIDE=model; $(call flow_sta_stage,model_check,model_check_$*)
 
-$(FLOW_VIEWS)/$(FLOW_TOP).v: $(FLOW_BUILD)/final.v | $(FLOW_VIEWS)
-	cp $< $@
+# scan chain list
+$(eval $(call flow_hashed,scan_list,$(FLOW_BUILD)/scan_chains.txt $(FLOW_VIEWS)/$(FLOW_TOP).v flow/scan_list.py))
 
-$(FLOW_VIEWS)/$(FLOW_TOP)_%.spef: $(FLOW_BUILD)/final_%.spef | $(FLOW_VIEWS)
-	cp $< $@
+$(FLOW_VIEWS)/$(FLOW_TOP)_scan_chains.txt: $(FLOW_HASHES)/scan_list.sha
+	python3 -B flow/scan_list.py --chains $(FLOW_BUILD)/scan_chains.txt --netlist $(FLOW_VIEWS)/$(FLOW_TOP).v \
+		--output $@.new > $(FLOW_LOGS)/scan_list.log 2>&1 || { cat $(FLOW_LOGS)/scan_list.log; exit 1; }
+	mv $@.new $@
 
-$(FLOW_VIEWS)/%.sdc: sdc/%.sdc | $(FLOW_VIEWS)
-	cp $< $@
+# skew schedule as built, for the hand-off and for the table of the clocking
+# document, which make clocking-table FLOW_RUN='run NN' rewrites
+$(eval $(call flow_hashed,schedule_timing,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef \
+	$(FLOW_BUILD)/final_fast.spef flow/schedule_timing.tcl flow/skew_schedule.csv sdc/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_hashed,schedule_table,$(FLOW_BUILD)/reports/final_schedule.tsv flow/skew_schedule.csv \
+	flow/schedule_table.py))
+
+$(FLOW_BUILD)/reports/final_schedule.tsv: $(FLOW_HASHES)/schedule_timing.sha
+	export FLOW_SCHEDULE_TIMING=$@; $(call flow_stage,schedule_timing)
+
+$(FLOW_VIEWS)/$(FLOW_TOP)_skew_schedule.csv: $(FLOW_HASHES)/schedule_table.sha | $(FLOW_VIEWS)
+	python3 -B flow/schedule_table.py --schedule flow/skew_schedule.csv --timing $(FLOW_BUILD)/reports/final_schedule.tsv \
+		--csv $@.new
+	mv $@.new $@
+
+clocking-table: $(FLOW_BUILD)/reports/final_schedule.tsv
+	@test -n "$(FLOW_RUN)" || { echo "FLOW_RUN must name the run of the layout, such as FLOW_RUN='run 09'"; exit 1; }
+	python3 -B flow/schedule_table.py --schedule flow/skew_schedule.csv --timing $< --run "$(FLOW_RUN)" \
+		--doc doc/clocking.rst
 
 check-floor: $(FLOW_BUILD)/4_place.odb | $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/check_floor.tcl 2>&1 | tee $(FLOW_LOGS)/check_floor.log

@@ -14,6 +14,52 @@ set_dont_use $place_dont_use
 repair_tie_fanout -separation $tie_separation [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# interface cells in the pin channels
+# the registers and drivers at each macro's pins stand in rows beside those
+# pins before anything else is placed, and stay there through global
+# placement, because the read data allow 64 fF and the inputs a slew of
+# 0.6 ns, and the crossbar and lanes behind them have a whole cycle
+set interface {}
+set misplaced 0
+foreach macro [macro_instances $block] {
+    set rows [channel_rows $block $macro $interface_depth]
+    if {![llength $rows]} {
+        error "[plain_name $macro] has no rows in its pin channel"
+    }
+    set free {}
+    foreach entry $rows {
+        dict set free [lindex $entry 1] [lindex $entry 2]
+    }
+    set cells {}
+    dict for {inst iterm} [interface_cells $macro] {
+        lassign [$iterm getAvgXY] found x y
+        lappend cells [list [microns $block $x] $inst]
+    }
+    foreach entry [lsort -real -index 0 $cells] {
+        lassign $entry pin inst
+        set width [microns $block [[$inst getMaster] getWidth]]
+        set target [expr {round(($pin - $width / 2) / $site_width) * $site_width}]
+        set placed 0
+        foreach row $rows {
+            lassign $row gap dbrow x0 x1
+            set x [expr {max($target, [dict get $free $dbrow], $x0)}]
+            if {$x - $target > $interface_slide || $x + $width > $x1} continue
+            lassign [box_microns $block [$dbrow getBBox]] rx0 ry0
+            $inst setOrient [$dbrow getOrient]
+            $inst setLocation [dbu $block $x] [dbu $block $ry0]
+            $inst setPlacementStatus FIRM
+            dict set free $dbrow [expr {$x + $width}]
+            lappend interface $inst
+            set placed 1
+            break
+        }
+        if {!$placed} {
+            incr misplaced
+        }
+    }
+}
+puts "[llength $interface] interface cells placed in their pin channels, $misplaced left to the placer"
+
 # rough placement without the pins
 global_placement -skip_io -density $place_density
 
@@ -53,27 +99,8 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
 global_placement -density $place_density -timing_driven -routability_driven
-
-# a register that takes a macro's output or drives one of its inputs stands
-# beside that pin, outside the halo in the bank's pin channel, because the
-# macro's read data allow 64 fF and its inputs a slew of 0.6 ns, and the
-# crossbar gives the far side of these registers a whole cycle
-foreach macro [macro_instances $block] {
-    lassign [box_microns $block [$macro getBBox]] x0 y0 x1 y1
-    set above [expr {[$macro getOrient] eq "MX"}]
-    foreach iterm [$macro getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
-        foreach other [[$iterm getNet] getITerms] {
-            set flop [$other getInst]
-            if {[[$flop getMaster] getName] ne $scan_flop} continue
-            set pin [[$other getMTerm] getName]
-            if {!([$iterm isOutputSignal] && $pin eq "D") && !([$iterm isInputSignal] && $pin eq "Q")} continue
-            lassign [$iterm getAvgXY] found x y
-            set height [microns $block [[$flop getMaster] getHeight]]
-            set y [expr {$above ? $y1 + $macro_halo : $y0 - $macro_halo - $height}]
-            $flop setLocation $x [dbu $block $y]
-        }
-    }
+foreach inst $interface {
+    $inst setPlacementStatus PLACED
 }
 
 # port buffers and electrical repair

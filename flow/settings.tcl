@@ -33,6 +33,12 @@ set synth_dont_use {
 }
 
 # floorplan
+# the outline is fixed at the frozen netlist's figures (doc/floorplan.rst,
+# Outline): 52% starting utilization of its cells and nine macros in a 1.5:1
+# core of whole sites and rows, so that a later synthesis moves neither the
+# outline nor the pins
+set die_width 2295.84
+set die_height 1538.46
 set utilization 0.52
 set utilization_tolerance 0.005
 set aspect_ratio 1.5
@@ -112,8 +118,13 @@ set utilization_growth 0.08
 set tie_separation 5.0
 set tie_share_pins 8
 set tie_share_reach 40.0
+# interface cells stand in rows up to this far past a macro's halo, each at
+# most this far east of its pin
+set interface_depth 45.0
+set interface_slide 30.0
+# the scan flop is never resized, so that the chains hold every flop
 set place_dont_use {
-    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+    sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_sdfrbpq_2
     sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
 }
 
@@ -132,16 +143,49 @@ set cts_delay_buffer sg13g2_buf_4
 set clock_reference clk_core
 set balance_tolerance 0.04
 # skew schedule as offsets from the mean register arrival of each pin's own
-# clock, slow and fast; groups that hang are held off the tree and attached
-# to it afterwards, the others are only measured
-set skew_schedule {
-    {bank clock pins} -0.40 -0.20 hang {g_bank*.u_macro A_CLK g_bank*.u_macro B_CLK}
-    {FIFO port B} -0.40 -0.20 hang {u_fifo.*u_macro B_CLK}
-    {FIFO port A} -0.40 -0.20 hang {u_fifo.*u_macro A_CLK}
-    {east output registers} -0.30 -0.15 hang {dec_* CLK}
-    {long-code state} 0 0 tree {u_lc.code_state* CLK}
-    {lane word registers} 0 0 tree {g_lane*.u_lane.merged* CLK g_lane*.u_lane.fetched* CLK}
-}
+# clock, slow and fast, read from the table that the offset check also reads.
+# Rows that hang are held off the tree and attached to it afterwards, the
+# others are only measured, and the rows of one branch become one group so
+# that they share a buffer.
+set skew_schedule_file [file join [file dirname [info script]] skew_schedule.csv]
+set skew_rows {}
+set skew_paths {}
+set skew_schedule {}
+apply {{path} {
+    upvar #0 skew_rows rows skew_paths paths skew_schedule schedule
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set columns {row instances pin branch slow_ns fast_ns kind setup_from setup_to hold_from hold_to}
+    if {[split [lindex $lines 0] ,] ne $columns} {
+        error "$path: the header is not [join $columns ,]"
+    }
+    set groups {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line ,]
+        if {[llength $fields] != [llength $columns]} {
+            error "$path: cannot parse '$line'"
+        }
+        lassign $fields row instances pin branch slow fast kind
+        if {![string is double -strict $slow] || ![string is double -strict $fast] || $kind ni {hang tree}} {
+            error "$path: row '$row' needs two offsets and a kind of hang or tree"
+        }
+        set sinks [concat {*}[lmap pattern $instances {list $pattern $pin}]]
+        lappend rows $row $branch $slow $fast $kind $sinks
+        dict set paths $row [lrange $fields 7 end]
+        if {![dict exists $groups $branch]} {
+            dict set groups $branch [list $slow $fast $kind {}]
+        }
+        lassign [dict get $groups $branch] group_slow group_fast group_kind group_sinks
+        if {$group_slow != $slow || $group_fast != $fast || $group_kind ne $kind} {
+            error "$path: row '$row' differs from the rest of branch '$branch'"
+        }
+        dict set groups $branch [list $slow $fast $kind [concat $group_sinks $sinks]]
+    }
+    dict for {branch entry} $groups {
+        lappend schedule $branch {*}$entry
+    }
+}} $skew_schedule_file
 # taps are ranked by an estimate that costs the wire to a branch at the delay
 # of a buffer driving it, and the best few are tried
 set tap_reach 1600.0
@@ -162,6 +206,7 @@ set repair_cap_margin 40
 # a routed block is repaired only below these slacks, and then up to them
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
+set eco_drive_buffer sg13g2_buf_8
 # a macro branch more than this early gets a buffer for each step of delay
 set eco_offset_tolerance 0.10
 set eco_offset_step 0.12

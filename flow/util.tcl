@@ -431,3 +431,50 @@ proc read_extracted {stage} {
     set ::clock_tree_built 1
     read_checked_sdc sdc/func.sdc
 }
+
+# the cells at a macro's signal pins, through any repair buffers: the
+# registers that take its outputs and the drivers of its inputs, each with
+# the pin it serves
+proc interface_cells {macro} {
+    set found {}
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        set output [$iterm isOutputSignal]
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach other [$net getITerms] {
+                set inst [$other getInst]
+                set master [[$inst getMaster] getName]
+                if {$inst eq $macro || [[$inst getMaster] isBlock] || [string match sg13g2_tie* $master]} continue
+                if {$output != [$other isInputSignal]} continue
+                if {[string match sg13g2_buf_* $master]} {
+                    lappend nets [[$inst findITerm [expr {$output ? "X" : "A"}]] getNet]
+                } elseif {!$output || [regexp {^sg13g2_s?df} $master]} {
+                    if {![dict exists $found $inst]} {
+                        dict set found $inst $iterm
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# the rows of a macro's pin channel, nearest first, within a depth past its
+# halo on the side its pins face
+proc channel_rows {block macro depth} {
+    global macro_halo
+    lassign [box_microns $block [$macro getBBox]] mx0 my0 mx1 my1
+    set above [expr {[$macro getOrient] eq "MX"}]
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [box_microns $block [$row getBBox]] x0 y0 x1 y1
+        if {$x1 <= $mx0 - $depth || $x0 >= $mx1 + $depth} continue
+        set gap [expr {$above ? $y0 - $my1 : $my0 - $y1}]
+        if {$gap < $macro_halo - 0.01 || $gap > $macro_halo + $depth} continue
+        lappend rows [list $gap $row $x0 $x1]
+    }
+    lsort -real -index 0 $rows
+}

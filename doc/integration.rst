@@ -1,0 +1,335 @@
+Integration
+===========
+
+``harq_combiner`` is a flat hard block in IHP SG13G2 with one supply pair,
+three clocks and 274 signal pins on Metal2 and Metal3.  It uses the routing
+layers up to Metal5 and TopMetal1 for its supply straps, and leaves
+TopMetal2 to the chip.  It is delivered as the hand-off views listed in the
+README, built by ``make views`` from the final database.
+
+The figures in this document are from the routed layout of run 08 in the
+runs table, measured on its database with the hand-off scripts.  That layout
+is not signed off, and the figures are regenerated from the final run.
+Figures from other runs name their run.
+
+Outline and pins
+----------------
+
+The die is 2,295.36 um wide (west to east) and 1,538.46 um high, with its
+origin at the lower left corner.  Every signal pin lies on the die edge, in a
+gap between two SRAM macros, and the pins of one group are one track apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - ports
+     - pins
+     - layer
+     - span along the edge (um)
+   * - west
+     - ``rst_dmd_n``, ``dmd_*``, ``clk_dmd``
+     - 33
+     - Metal3
+     - y 607.32 to 647.64
+   * - east
+     - ``dec_*``
+     - 43
+     - Metal3
+     - y 726.60 to 867.72
+   * - north
+     - ``s_axi_*``
+     - 106
+     - Metal2
+     - x 705.60 to 794.40
+   * - north
+     - ``desc_*``, ``rst_cfg_n``, ``rst_core_n``, ``clk_cfg``, ``clk_core``
+     - 70
+     - Metal2
+     - x 1,500.00 to 1,589.28
+   * - south
+     - ``scan_en``, ``scan_in[9:0]``, ``test_mode``
+     - 12
+     - Metal2
+     - x 705.60 to 710.88
+   * - south
+     - ``scan_out[9:0]``
+     - 10
+     - Metal2
+     - x 1,500.00 to 1,589.28
+
+The exact place of each pin is in the abstract.  Its obstructions cover the
+whole outline on Metal1 to Metal5, and TopMetal1 carries only the supply
+pins.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+     - mean insertion, slow / fast (ns)
+   * - ``clk_core``
+     - 8.70 ns
+     - main clock
+     - 1.868 / 0.790
+   * - ``clk_cfg``
+     - 17.40 ns
+     - ``clk_core`` divided by two, rising edges aligned
+     - 1.778 / 0.762
+   * - ``clk_dmd``
+     - 12.715 ns
+     - asynchronous to both
+     - 1.856 / 0.778
+
+``clk_cfg`` must be generated from ``clk_core`` by a divide by two, and each
+of its rising edges must reach the block's pin together with a rising edge of
+``clk_core``.  The block times the register transfer between the two as
+synchronous, with the uncertainty of the constraints already taken.  In run
+08 the tightest paths of that transfer are hold checks at the fast corner
+with 0.100 ns of slack from ``clk_cfg`` to ``clk_core`` and 0.169 ns the other
+way, so the two edges must arrive within 0.10 ns of each other at the pins.
+
+``clk_dmd`` is asynchronous.  Its only paths into the other domains are Gray
+pointers and reset flags into two-stage synchronizers, so the chip needs no
+relation between ``clk_dmd`` and the other clocks.
+
+The mean insertion is the mean arrival at the block's registers, taken from
+the clock pin.  Each tree is balanced to the ``clk_core`` mean at the slow
+corner.  The SRAM clock pins and the east output registers are clocked
+earlier on purpose, by the skew schedule in the clocking document.
+
+Port budgets
+------------
+
+The budgets of all ports except ``dec_*`` count from the mean insertion of
+their clock.  An input delay is the time after that edge that the chip may
+take to deliver the data, and an output delay is the time before the next
+such edge that the chip needs to receive it.  A chip whose clock tree treats
+the block as a sink with the mean insertion above clocks its own registers at
+that point, and the budgets are then its share of the cycle.  The ``dec_*``
+budgets count from
+the clock edge at the block's pin, because the decoder's input stage is
+unregistered, and the block spends its own insertion out of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - direction
+     - delay outside, max / min (ns)
+     - counted from
+   * - ``dmd_valid``, ``dmd_data``, ``dmd_sop``, ``dmd_seq``
+     - ``clk_dmd``
+     - in
+     - 5.086 (40%) / 0
+     - mean insertion
+   * - ``dmd_ready``
+     - ``clk_dmd``
+     - out
+     - 5.722 (45%) / 0
+     - mean insertion
+   * - ``desc_valid``, ``desc_data``
+     - ``clk_core``
+     - in
+     - 3.915 (45%) / 0
+     - mean insertion
+   * - ``desc_ready``
+     - ``clk_core``
+     - out
+     - 3.915 (45%) / 0
+     - mean insertion
+   * - ``s_axi_*``
+     - ``clk_cfg``
+     - in and out
+     - 8.70 (50%) / 0
+     - mean insertion
+   * - ``dec_ready``
+     - ``clk_core``
+     - in
+     - 5.655 (65%) / 0
+     - clock edge at the pin
+   * - ``dec_valid``, ``dec_data``, ``dec_last``, ``dec_tag``
+     - ``clk_core``
+     - out
+     - 5.655 (65%) / 0
+     - clock edge at the pin
+   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - in, out
+     - 4.35 (50%) / 0
+     - mean insertion
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_cfg``
+     - in, out
+     - 8.70 (50%) / 0
+     - mean insertion
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_dmd``
+     - in, out
+     - 6.358 (50%) / 0
+     - mean insertion
+
+Every input is timed with an ``sg13g2_buf_4`` driving it and every output
+with a load of 10 fF.  In the standalone constraints the mean references are
+resolved to one register clock pin of each clock, the register nearest the
+mean at both corners.
+
+Resets
+------
+
+The three resets are active low and asynchronous.  Each may be asserted and
+released at any time and in any order, with its clock running, and the
+block releases it through its own synchronizers.  A reset must stay asserted
+for at least eight cycles of the slowest clock that it reaches.  The path
+from each reset pin is bounded to 8.70 ns and has no hold relation to any
+clock.  Every reset must be asserted at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - alone, at the ports
+   * - ``rst_core_n``
+     - 139.2 ns
+     - ``desc_ready`` and ``dec_valid`` fall at once and ``dmd_ready`` within
+       three ``clk_dmd`` cycles.  After release a clear sweep of 512
+       ``clk_core`` cycles keeps ``desc_ready`` low, and AXI accesses to the
+       ``clk_core`` registers complete with SLVERR until it ends.
+   * - ``rst_cfg_n``
+     - 139.2 ns
+     - the AXI slave takes no transfer until release, and the response of an
+       access in flight is lost.  No other port changes.
+   * - ``rst_dmd_n``
+     - 101.8 ns
+     - ``dmd_ready`` falls at once and rises again only when both sides of
+       the input FIFO are out of reset.  Descriptors, sums and readouts are
+       kept.
+
+The behaviour behind the ports, such as what is cleared and how the pairing
+of descriptors and subpackets recovers, is given in the interface
+specification (Resets).
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, each with 30 pins on
+TopMetal1.  The pins are the block's vertical straps, 3.0 um wide and running
+from y 11.12 um to y 1,527.34 um.  The ``VSS`` straps start at x 22.18 um and
+the ``VDD`` straps at x 59.98 um, each net at a pitch of 75.6 um, so the two
+nets alternate every 37.8 um.  The block has no shape on TopMetal2, which is
+left free over the whole outline for the chip's straps and routing.
+
+The chip feeds the block by horizontal TopMetal2 straps that cross the
+TopMetal1 pins, with TopVia2 at each crossing of a strap with a pin of its own
+net.  These straps must cross at most 300 um apart, over the whole height of
+the block.
+
+The static drop of the block was 0.085% of the supply in the sign-off of run
+04, at the typical corner with the bench workload's 71.2 mW and every
+TopMetal1 pin held at the supply over its whole length.  The grid has not
+changed since.  The crossing pitch keeps the drop along the pins between
+crossings to a tenth of that figure:
+
+- the current per net is 71.2 mW / 1.20 V = 59.3 mA, or 1.98 mA for each of
+  the 30 straps, drawn evenly over 1,516 um (1.30 uA/um)
+- a strap has 0.021 ohm/sq / 3.0 um = 7.0 mohm/um, the kit's TopMetal1
+- fed at crossings a distance p apart, a strap drops at most
+  1.30 uA/um x 7.0 mohm/um x p\ :sup:`2` / 8, which is 0.10 mV (0.0085%) at
+  p = 300 um and 2.6 mV (0.22%) if it is fed at its ends alone
+- each crossing then carries at most 0.39 mA
+
+The Metal5 mesh also carries current between the straps and is left out,
+which overstates the drop along the pins.  With the crossings at 300 um the
+block uses about 0.094% of the supply, about 3% of the 3% limit, and 2.9% of
+the supply is left to the chip between its supply and the TopMetal1 pins,
+TopVia2 included.  This is an estimate until the chip's bumps or pads and its
+TopMetal2 straps are known.
+
+Scan
+----
+
+The block has ten scan chains of ``sg13g2_sdfrbpq_1`` flops, each on one
+clock.  Every flop is on a chain, and the SRAM macros are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0 to 7
+     - ``clk_core``
+     - 631 or 632
+   * - 8
+     - ``clk_cfg``
+     - 120
+   * - 9
+     - ``clk_dmd``
+     - 79
+
+Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, and the chain list gives
+the flops in shift order.  ``test_mode`` at 1 bypasses the reset synchronizers,
+so each reset pin reaches its flops directly.  ``scan_en`` at 1 selects the
+scan data input of every flop and opens every clock gate.
+
+Shift runs at 25 MHz (40 ns) with all three clocks from one source and
+timed together, so the tester drives ``clk_core``, ``clk_cfg`` and
+``clk_dmd`` with the same waveform.  Through shift the tester holds
+``test_mode`` and ``scan_en`` at 1 and the three resets at 1.  In run 08 the
+shift mode has 3.821 ns of setup slack at the slow corner and 0.026 ns of
+hold slack at the fast corner.  Both test ports are held at 0 in functional
+operation.
+
+Timing models
+-------------
+
+The Liberty models are written from the routed database with its extracted
+parasitics, one for each corner, in the functional mode.  They hold no
+on-chip variation derates, so the chip applies its own derates to them as to
+any cell (the block is signed off with 5% early and late).  The shift mode
+is not in the models, and scan timing at the chip level needs the netlist,
+the parasitics and the shift constraints.
+
+Each model was compared with the flat netlist and its parasitics in OpenSTA
+on 13 ports, with the clocks propagated, every budget at 0 against the clock
+edge at the pin and an ``sg13g2_buf_4`` driving each input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, model minus flat (ns)
+     - slow
+     - fast
+   * - input setup slack
+     - +0.016 to +0.023
+     - +0.004 to +0.006
+   * - input hold slack
+     - -0.014 to -0.020
+     - -0.004 to -0.006
+   * - latest clock to output
+     - -0.001 to 0.000
+     - 0.000
+   * - earliest clock to output
+     - +0.032 to +0.041
+     - +0.017 to +0.023
+
+The models fall short of the flat timing in two places.  Their setup and
+hold constraints are single values, taken with an ideal edge at the input,
+so they do not see the slower edge of a real driver and are up to 23 ps
+optimistic for input setup.  Their earliest clock to output is up to 41 ps
+later than the flat netlist's, which is optimistic for the hold check at the
+chip's receiving register.  A chip timed with the models should keep 50 ps
+of margin on these two checks or time the block from its netlist and
+parasitics.  The latest clock to output and the input hold agree or err on
+the safe side.
+
+A model written with the outside drivers of the constraints builds them into
+its arcs.  At the slow corner that moved the clock-tree and clock-to-output
+arcs by up to 39 ps and the input setup constraints by up to 123 ps, so the
+models are written without them.

@@ -98,6 +98,28 @@ Other targets:
 
 The flow writes to `build/`, which may be a link to a cache folder.
 
+## Hand-off views
+
+`make views` builds every view below into `views/` of the flow's build
+folder, from the final database, each only when the content of its inputs
+has changed.
+
+| view | what it is | target |
+|---|---|---|
+| `harq_combiner.gds` | layout, merged with the kit's cells and the SRAM macros | `make views` |
+| `harq_combiner.lef` | abstract: outline, signal pins, obstructions on Metal1 to Metal5, `VDD` and `VSS` pins on TopMetal1 | `make views` |
+| `harq_combiner_slow.lib`, `harq_combiner_fast.lib` | timing models of the routed block with extracted parasitics, one per corner | `make views` |
+| `harq_combiner_slow_model_check.txt`, `harq_combiner_fast_model_check.txt` | port timing of each model against the flat netlist | `make views` |
+| `harq_combiner.v` | scan-inserted netlist without fill | `make views` |
+| `harq_combiner_scan_chains.txt` | each chain's ports, clock and length, and its flops in shift order | `make views` |
+| `harq_combiner_slow.spef`, `harq_combiner_fast.spef` | extracted parasitics at both corners | `make views` |
+| `func.sdc`, `shift.sdc` | standalone constraints of both modes, names and numbers resolved | `make views` |
+| `func_sdc_check.txt`, `shift_sdc_check.txt` | the standalone constraints read alone in OpenSTA, with the slacks they reproduce | `make views` |
+| `harq_combiner_skew_schedule.csv` | the skew schedule as built, with each row's paths and slacks | `make views` |
+| skew schedule table in `doc/clocking.rst` | the same schedule for the clocking document | `make clocking-table FLOW_RUN='run NN'` |
+
+`doc/integration.rst` describes how the chip takes the block.
+
 ## Documents
 
 - `doc/interface.rst`: ports, registers and behaviour (the specification)
