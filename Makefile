@@ -15,9 +15,10 @@ all: test
 -include tb/bench.mk
 -include model/model.mk
 -include checks/checks.mk
+-include proofs/proofs.mk
 
 # landing checks
-test: test-function test-flow test-early check-floor
+test: test-function proofs test-flow test-early check-floor
 
 test-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function

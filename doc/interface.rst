@@ -185,6 +185,56 @@ carries ``dmd_sop`` = 1 and the subpacket's ``seq``; the other words carry
 ``dmd_sop`` = 0.  Value i of word k is value j = 4k + i of the subpacket.
 A soft value x lies in -16 to 15.
 
+Demodulator FIFO
+----------------
+
+Words taken on the demodulator port wait in a FIFO until they are combined.
+It holds 512 words in a two-port memory written in the ``clk_dmd`` domain.
+The ``clk_core`` side moves words from the memory into a buffer of four
+words ahead of the combiner, one per cycle while the buffer has room.  The
+demodulator can rely on these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - capacity, in words taken while no word is combined
+     - 516 (512 in the memory and 4 in the buffer)
+   * - ``dmd_ready`` after the word that fills the FIFO
+     - 0 from the ``clk_dmd`` edge that takes that word
+   * - ``dmd_ready`` after the ``clk_core`` side reads a word out of the
+       full memory
+     - 1 from the third ``clk_dmd`` rising edge after that ``clk_core`` edge
+   * - ``dmd_ready`` after the later release of ``rst_dmd_n`` and
+       ``rst_core_n``
+     - 1 from the seventh ``clk_dmd`` rising edge
+
+``dmd_ready`` is a register in the ``clk_dmd`` domain.  At each rising edge
+of ``clk_dmd`` it is set to 1 when the write side has left its hold-off and
+
+    F + W + T < 512
+
+and to 0 otherwise.  F is the number of words in the memory as the write
+side sees it, W is 1 while a word taken at the previous edge waits to be
+written, and T is 1 when the edge takes a word.  F is formed with the read
+pointer after a two-stage synchronizer, so a word read out shows in F two
+``clk_dmd`` edges later, and ``dmd_ready`` follows at the next edge.  A
+demodulator that offers a word in every cycle while nothing is combined
+therefore sees ``dmd_ready`` stay at 1 for 516 words and fall at the edge
+that takes the last of them.
+
+After a reset the write side waits two edges for its synchronizers, counts
+four hold-off cycles and then sets ``dmd_ready`` at the seventh edge.  The
+falls of ``dmd_ready`` when a reset is asserted are given under Resets.  A
+synchronizer may take one ``clk_dmd`` cycle more when its input changes close
+to a ``clk_dmd`` edge, so the third and seventh edges above can each be one
+edge later in silicon.
+
+The testbench checks the capacity and the freed place in its
+``backpressure`` run and the release figure after every reset of every run
+(Verification, Runs).
+
 Descriptor
 ----------
 

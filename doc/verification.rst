@@ -47,7 +47,11 @@ random order.  The scan inputs are held at 0.
 The testbench also checks the port rules.  ``dec_valid`` and the decoder word
 must hold until the transfer, and AXI responses likewise.  No port may take a
 transfer while the logic behind it is in reset, and ``dmd_ready`` must fall
-within 3 ``clk_dmd`` cycles of ``rst_core_n``.  ``desc_ready`` must stay low
+within 3 ``clk_dmd`` cycles of ``rst_core_n``.  After the later release of
+``rst_dmd_n`` and ``rst_core_n``, ``dmd_ready`` must be low up to the seventh
+``clk_dmd`` rising edge and high after it.  A release that falls within 1 ps
+of a ``clk_dmd`` edge is not judged, because the simulator's event order then
+decides which edge sees it.  ``desc_ready`` must stay low
 for the first 500 ``clk_core`` cycles after ``rst_core_n`` (the clear sweep).
 An access to any register but ``ID`` must be answered with SLVERR when its
 response is given more than two ``clk_cfg`` cycles after ``rst_core_n`` is
@@ -132,7 +136,12 @@ Runs
      - random ``dec_ready``, then long gaps.  A descriptor for process 2
        while its stream-only readout is stalled, with ``STATUS`` showing the
        process busy and ``AVAIL_CYCLES`` standing still.  Early termination,
-       then a new packet on the same process.
+       then a new packet on the same process.  Then the FIFO is filled at
+       full rate while the descriptors are held back.  ``dmd_ready`` must
+       fall at exactly the 516th word and take no other.  The descriptor of
+       a one-word subpacket at the head then frees one place, which must take
+       exactly one word, with ``dmd_ready`` rising at the third ``clk_dmd``
+       edge after the ``clk_core`` read.
      - R2, R4, R8, R9
    * - ``axi``
      - ``ID``, ``STATUS``, read-only registers under writes, unmapped and
@@ -217,7 +226,8 @@ The ``workload`` run prints two figures.
 Running
 -------
 
-The targets are in ``tb/bench.mk``, which the top ``Makefile`` includes.
+The targets are in ``tb/bench.mk`` and ``proofs/proofs.mk``, which the top
+``Makefile`` includes.
 
 .. list-table::
    :header-rows: 1
@@ -236,14 +246,108 @@ The targets are in ``tb/bench.mk``, which the top ``Makefile`` includes.
    * - ``bench-replay``
      - runs ``BENCH_RUN`` with ``+trace`` and checks its decoder words with
        the Python model
+   * - ``proofs``
+     - runs the proofs of mutant 13 (``proof-bank``) and of the bank inputs
+       they assume (``proof-bank-inputs``) in ``build/proofs``, from
+       ``proofs/proofs.mk``
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic.  With the FIFO checks above, its run (``signoff run`` with
+``--only lock,design,bench,coverage,mutants``, four jobs) catches 29 of 30
+and 19 of 20.  Before them, mutants 8, 13 and 104 survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - mutant
+     - change
+     - outcome
+   * - 8
+     - bit 1 of the FIFO's fill plus its pending write stuck at 1, in
+       ``wr_claim``
+     - caught by ``backpressure``, where ``dmd_ready`` falls after 514 words
+       and rises again instead of falling at the 516th
+   * - 13
+     - port B memory enable of the bank 3 macro held at 1 (``write_valid``
+       at ``B_MEN``)
+     - proved equivalent at the ports by the proofs below.  The sign-off
+       check still lists it as a survivor.
+   * - 104
+     - bit 1 of the FIFO's read-side hold-off counter stuck at 1 in its
+       increment, so the ``clk_core`` side opens two cycles early
+     - survives, no port can see it (below)
+
+Mutant 13 writes the bank while it is idle.  Port B then still holds the
+address and data of its last write, whose word is in the memory, and the
+extra write changes nothing.  A core reset is the exception.  It clears
+``write_addr`` but not ``write_data``, so the mutant can write a stale word to
+address 0 in reset and in the first cycle after it.  The clear sweep writes 0
+there in the second cycle after the release, and bank 3 is not read before the
+third.  Two SymbiYosys proofs in ``proofs/`` show this by k-induction, with no
+bound on the trace:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - proof
+     - content
+   * - ``bank_b_enable.sby``, task ``prove``
+     - a miter of two ``acc_bank`` copies on the kit's behavioural macro
+       model, with ``B_MEN`` of one macro tied to 1 by the script.  The
+       inputs are shared and free, except that the bank takes no write in
+       reset and in the first cycle after it, and no read before the third
+       cycle.  Both copies start in reset from one state.  ``clearing`` and
+       every ``rd_data`` read from a watched address that the solver chooses
+       must agree, with the registers and the watched word as invariants.
+   * - ``bank_b_enable.sby``, task ``cover``
+     - the same miter reaches a read of the watched word (step 5) and an idle
+       write of the mutant to it (step 67), so neither case is excluded by
+       the assumptions
+   * - ``bank_inputs.sby``
+     - on ``harq_combiner`` in functional mode (``test_mode`` = 0), bank 3
+       takes no write while ``core_rst_n`` is low and in the first cycle
+       after it, and no read before the third cycle.  The FIFO, the register
+       slave, the macros and the clock-gate cells are cut, so all their
+       outputs and the registers behind the gates are free.
+
+Both proofs hold the asynchronous resets across clock edges (Yosys
+``async2sync``).  ``core_rst_n`` leaves its synchronizer at a ``clk_core``
+edge and is low across two edges at least, so this covers every reset the
+banks see in functional mode.  ``read_slang`` keeps a ``celldefine`` module as
+a black box and cannot elaborate real variables, so ``proofs/proofs.mk``
+reads copies of the kit model without those lines, made in the build folder
+at each run.  The proofs take 10 s together.  Each was also seen to fail on a
+change kept out of the repository: with ``B_MEN`` tied to 0 the miter fails at
+step 3 on the watched word, with reads allowed right after the reset it fails
+at step 2 on the macro output, and with the readout leaving reset on a read
+of bank 3 the inputs proof fails at once.
+
+Mutant 104 opens the ``clk_core`` side of the FIFO after the fourth
+``clk_core`` edge that follows a release instead of the sixth.  The sixth
+edge comes at most 52.2 ns after the release.  The first word is taken at the
+eighth ``clk_dmd`` edge and written at the ninth, more than 100 ns after the
+release, so the memory is empty while the two versions differ and no port
+can tell them apart.  This holds whenever ``clk_core`` is at least as fast as
+``clk_dmd``, which the FIFO needs anyway, because it asserts that the write
+pointer it samples moves by at most one step per ``clk_core`` cycle.  A run
+with ``clk_core`` slowed to 2.5 us, until the memory fills inside the
+hold-off, shows the difference at ``dmd_ready`` but breaks that assertion.
+No run can therefore catch the mutant.
 
 Known limits
 ------------
 
 A register write that meets a store-back of the same user in one cycle, the
 bound of 17 cycles on a readout's wait, and the saturation of
-``ERROR_COUNT`` at 0xFFFF are not reached by any run.  The FIFO's capacity
-is not given by the specification, so no run checks how many words it takes
-before ``dmd_ready`` falls.  The sums are checked only through readouts, so a
-fault in sums that no later readout covers goes unseen.  Under Verilator the
-checks for unknown outputs cannot fail.
+``ERROR_COUNT`` at 0xFFFF are not reached by any run.  The ``clk_core`` edge
+that reads a word out of the FIFO's memory is not visible at the ports.  With
+the process idle, no clear to wait for and the word already at the head, it
+is the seventh ``clk_core`` edge after the descriptor's transfer, and the
+``backpressure`` run takes that edge as given.  The sums are checked only
+through readouts, so a fault in sums that no later readout covers goes
+unseen.  Under Verilator the checks for unknown outputs cannot fail.
