@@ -20,6 +20,7 @@ repair_tie_fanout -separation $tie_separation [lindex $tie_high 0]/[lindex $tie_
 # placement, because the read data allow 64 fF and the inputs a slew of
 # 0.6 ns, and the crossbar and lanes behind them have a whole cycle
 set interface {}
+set interface_pin {}
 set misplaced 0
 foreach macro [macro_instances $block] {
     set rows [channel_rows $block $macro $interface_depth]
@@ -33,10 +34,10 @@ foreach macro [macro_instances $block] {
     set cells {}
     dict for {inst iterm} [interface_cells $macro] {
         lassign [$iterm getAvgXY] found x y
-        lappend cells [list [microns $block $x] $inst]
+        lappend cells [list [microns $block $x] $inst $iterm]
     }
     foreach entry [lsort -real -index 0 $cells] {
-        lassign $entry pin inst
+        lassign $entry pin inst iterm
         set width [microns $block [[$inst getMaster] getWidth]]
         set target [expr {round(($pin - $width / 2) / $site_width) * $site_width}]
         set placed 0
@@ -50,6 +51,7 @@ foreach macro [macro_instances $block] {
             $inst setPlacementStatus FIRM
             dict set free $dbrow [expr {$x + $width}]
             lappend interface $inst
+            dict set interface_pin $inst $iterm
             set placed 1
             break
         }
@@ -102,6 +104,31 @@ global_placement -density $place_density -timing_driven -routability_driven
 foreach inst $interface {
     $inst setPlacementStatus PLACED
 }
+
+# an interface cell keeps its macro pin on a short net of its own and reaches
+# its other loads through a buffer beside it, because the extracted load of
+# the long wires beyond came out over the limits of the flops and the pins
+set split 0
+set db [ord::get_db]
+dict for {inst iterm} $interface_pin {
+    set net [expr {[$iterm isOutputSignal] ? [[$inst findITerm Q] getNet] : [$iterm getNet]}]
+    set loads [lmap load [$net getITerms] {
+        expr {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] &&
+            !([$load getInst] eq $inst && [[$load getMTerm] getName] eq "SCD") ? $load : [continue]}
+    }]
+    if {![llength $loads]} continue
+    set buffer [odb::dbInst_create $block [$db findMaster $interface_buffer] interface_split_[incr split]]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set far [odb::dbNet_create $block interface_split_net_$split]
+    foreach load $loads {
+        $load disconnect
+        $load connect $far
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far
+}
+puts "$split interface cells drive their other loads through a buffer"
 
 # port buffers and electrical repair
 estimate_parasitics -placement

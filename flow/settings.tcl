@@ -122,6 +122,7 @@ set tie_share_reach 40.0
 # most this far east of its pin
 set interface_depth 45.0
 set interface_slide 30.0
+set interface_buffer sg13g2_buf_4
 # the scan flop is never resized, so that the chains hold every flop
 set place_dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_sdfrbpq_2
@@ -214,7 +215,10 @@ set eco_offset_step 0.12
 # routing
 set signal_layer_min Metal2
 set signal_layer_max Metal5
-set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps more of its tracks than Metal2, because the two shared pin
+# channels of the east banks send both banks' wiring west through their
+# mouths, which overflowed by a track in 45 cells at 0.5
+set layer_adjustment {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10

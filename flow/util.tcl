@@ -432,6 +432,27 @@ proc read_extracted {stage} {
     read_checked_sdc sdc/func.sdc
 }
 
+# the macros that a cell drives, through any repair buffers
+proc driven_macros {inst} {
+    set macros {}
+    set nets [lmap pin [$inst getITerms] {
+        expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? [$pin getNet] : [continue]}
+    }]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach other [$net getITerms] {
+            if {![$other isInputSignal]} continue
+            set owner [$other getInst]
+            if {[[$owner getMaster] isBlock]} {
+                dict set macros $owner 1
+            } elseif {[string match sg13g2_buf_* [[$owner getMaster] getName]]} {
+                lappend nets [[$owner findITerm X] getNet]
+            }
+        }
+    }
+    dict keys $macros
+}
+
 # the cells at a macro's signal pins, through any repair buffers: the
 # registers that take its outputs and the drivers of its inputs, each with
 # the pin it serves
@@ -457,6 +478,13 @@ proc interface_cells {macro} {
                     }
                 }
             }
+        }
+    }
+    # a driver that also serves another macro, such as the shared read
+    # address, is left to the placer
+    dict for {inst iterm} $found {
+        if {[llength [driven_macros $inst]] > 1} {
+            dict unset found $inst
         }
     }
     return $found
