@@ -8,7 +8,8 @@ trees are brought to one insertion delay, and the SRAM clock pins and the
 east output registers are then attached to them earlier than the registers,
 by the offsets of the skew schedule below.  The tree is built after the scan
 chains are stitched and before global routing.  The figures below are from
-the routed design of run 08 in the runs table, with extracted parasitics.
+the routed design of run 09 in the runs table, with the flow's extracted
+parasitics ahead of the ECO stage, unless a table names another run.
 
 Trees
 -----
@@ -16,17 +17,76 @@ Trees
 The tree builder clusters the registers in groups of at most eight, because
 the kit's Liberty limits every output to a fanout of eight and that limit
 binds clock nets too.  It places an ``sg13g2_buf_8`` at most every 200 um,
-which gives a ``clk_core`` tree of 9 to 10 levels.  Two repairs follow the
+which gives a ``clk_core`` tree of 9 to 10 levels.  Four repairs follow the
 builder:
 
 - a net with more than eight loads, which the builder leaves where an upper
   level is too short to buffer, gets its loads in clusters of eight under
   buffers of their own
+- a register or clock gate that the builder puts on an upper net beside
+  that net's buffers gets a leaf buffer of its own, so that every sink of a
+  tree sits under the same number of buffers
+- a buffer that the builder places on the far side of a macro from the
+  driver of its net is moved to another net of the same level (whose driver
+  arrival is within 50 ps) that reaches it without crossing a macro and
+  over a shorter distance
 - a register or clock gate that an upper level reaches directly, with a
   slew over 150 ps at the slow corner, gets a buffer beside it
 
-The second repair runs again on the estimates of global routing, where
-detours around the macros show.
+The last repair runs again on the estimates of global routing.
+
+Clock wires
+-----------
+
+A trunk net is a clock net that drives only buffers: the port nets, the
+delay chains and every level above the leaf buffers, including the upper
+net of each branch of the skew schedule.  Trunk nets carry the rule
+``clock_trunk``, with twice the spacing of Metal4 and Metal5 (0.42 um) at
+their default width, and global routing keeps them on those two layers.
+Wider trunk wires are not used, because the extraction then left some
+trunk nets without complete parasitics.  The leaf nets, which reach registers, clock gates and macro clock
+pins, are routed on Metal2 to Metal5 like signals.  The stages before
+extraction estimate every clock wire with the mean resistance and
+capacitance of Metal4 and Metal5.
+
+Over a macro the upper layers are blocked, so a trunk net whose driver and
+load lie on opposite sides of a macro is routed around it, often over twice
+its estimated length.  The repair of the tree above and the choice of taps
+below avoid such nets.
+
+Margins
+-------
+
+The limits of the specification apply at the slow corner in extracted
+timing, and the offsets at both corners.  The tree is built to tighter
+limits, judged in the flow's own extracted timing of the routed design, so
+that sign-off's extraction and later changes of routing stay inside the
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - design limit
+   * - skew among the registers outside the schedule
+     - 0.60 ns
+     - 0.45 ns
+   * - distance of every scheduled offset from its plan
+     - 150 ps
+     - 100 ps
+   * - latest clock pin, offsets included
+     - 2.7 ns
+     - 2.7 ns
+   * - ``clk_core`` mean at the slow corner
+     - 2.2 ns
+     - 2.2 ns
+
+In run 08 the skew grew by 0.18 ns from the clock tree stage's estimate to
+the flow's extracted timing and by another 0.06 ns in sign-off's, and the
+worst bank clock pin went from 87 ps to 176 ps off its plan.  The design
+limits keep 0.15 ns and 50 ps of such changes in hand.  The planned offsets stay as planned, and
+the tree is changed to meet them.
 
 ``clk_cfg`` and ``clk_dmd`` reach few registers, and their own trees are
 shallow.  Each gets a chain of ``sg13g2_buf_4`` at its port that brings its
@@ -54,49 +114,48 @@ from the register nearest this mean.
    * - ``clk_core``
      - slow
      - 5051
-     - 1.868
-     - 1.625 to 2.140
-     - 0.515
-     - 2.140
+     - 1.779
+     - 1.678 to 1.976
+     - 0.298
+     - 1.976
    * - ``clk_core``
      - fast
      - 5051
-     - 0.790
-     - 0.691 to 0.969
-     - 0.278
-     - 0.969
+     - 0.760
+     - 0.719 to 0.873
+     - 0.154
+     - 0.873
    * - ``clk_cfg``
      - slow
      - 120
-     - 1.778
-     - 1.771 to 1.795
-     - 0.024
-     - 1.795
+     - 1.875
+     - 1.864 to 1.898
+     - 0.034
+     - 1.898
    * - ``clk_cfg``
      - fast
      - 120
-     - 0.762
-     - 0.757 to 0.768
-     - 0.011
-     - 0.768
+     - 0.791
+     - 0.781 to 0.803
+     - 0.022
+     - 0.803
    * - ``clk_dmd``
      - slow
      - 79
-     - 1.856
-     - 1.846 to 1.865
-     - 0.019
-     - 1.865
+     - 1.860
+     - 1.854 to 1.871
+     - 0.018
+     - 1.871
    * - ``clk_dmd``
      - fast
      - 79
-     - 0.778
-     - 0.773 to 0.783
-     - 0.010
      - 0.783
+     - 0.780 to 0.787
+     - 0.008
+     - 0.787
 
 The skew among the registers outside the schedule is the spread of the row
-"outside the schedule".  The limit is 0.6 ns, and no register may be
-clocked later than 2.7 ns.
+"outside the schedule", and it is held to the limits under Margins.
 
 Skew schedule
 -------------
@@ -378,7 +437,8 @@ beside the driver of a tap, a net of the same clock's tree that can take one
 more load.  The taps within 1,600 um are ranked by an estimate of the
 arrival they give (the arrival at the tap's driver, 0.3 ns for the branch
 and 0.2 ns for each millimetre of wire), and the best ten are tried in turn
-on the placed design.  Each branch keeps the tap whose measured offsets at
+on the placed design.  A tap whose driver would reach the branch only
+around a macro is tried only when no other tap is in reach.  Each branch keeps the tap whose measured offsets at
 the two corners come nearest the plan.  A long wire to the tap ends at the
 leaf buffer, never at a macro pin.
 
@@ -386,14 +446,16 @@ The branches' wires do not scale with the corner as the buffers do, so a
 branch with a long wire reaches less of its slow offset at the fast corner.
 The trial at both corners prefers taps with short wires for this reason.
 
-Routing moves the offsets by up to 0.15 ns from the tree stage's estimate.
-The ECO stage measures every macro branch in extracted timing, and a branch
+Routing moves the offsets from the tree stage's estimate, most where an
+upper net of a branch is long.  The ECO stage measures every macro branch in extracted timing, and a branch
 that arrives more than 0.10 ns earlier than planned at the slow corner gets
 one ``sg13g2_buf_4`` ahead of its upper buffer for each 0.12 ns.  A branch
 that arrives late is left as it is.
 
 Hold cells
 ----------
+
+The hold cells of run 08's final layout:
 
 .. list-table::
    :header-rows: 1

@@ -86,12 +86,82 @@ foreach net [tree_nets 1] {
     }
     puts "[$net getName]: [llength $loads] loads split over [llength $groups] buffers"
 }
+
+# the tree builder hangs a few registers and clock gates on an upper net
+# beside its buffers, a whole level early, so those sinks get a leaf buffer
+# of their own
+foreach net [tree_nets 1] {
+    set sinks [lmap iterm [net_loads $net] {expr {[is_clock_buffer $iterm] ? [continue] : $iterm}}]
+    if {![llength $sinks] || [llength $sinks] == [llength [net_loads $net]]} continue
+    foreach group [clusters $sinks] {
+        buffer_loads $net $group $cts_branch_buffer clock_level_[incr level_count]
+    }
+    puts "[$net getName]: a leaf buffer for [llength $sinks] of its loads"
+}
 detailed_placement
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_clock_slew clock_sink
 detailed_placement
+
+# the nets that can take one more load, with the places of their drivers and
+# the arrivals there
+proc tap_candidates {corner} {
+    global cts_cluster_size
+    set found {}
+    foreach net [tree_nets 0] {
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        set loads [llength [net_loads $net]]
+        if {![llength $drivers] || $loads >= $cts_cluster_size} continue
+        set arrival [clock_arrival [sta_pin [lindex $drivers 0]] $corner]
+        if {[llength $arrival]} {
+            lappend found [list $net {*}[pin_place [lindex $drivers 0]] {*}$arrival $loads]
+        }
+    }
+    return $found
+}
+
+# a trunk load that the tree builder put behind a macro is reached around
+# it, over up to twice the wire of the estimate, so it moves to a net of the
+# same level whose driver reaches it directly and no farther
+set macro_boxes [lmap inst [macro_instances $block] {box_microns $block [$inst getBBox]}]
+estimate_parasitics -placement
+set candidates [lmap candidate [tap_candidates slow] {expr {[is_trunk [lindex $candidate 0]] ? $candidate : [continue]}}]
+foreach net [tree_nets 0] {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {![llength $drivers] || ![is_trunk $net]} continue
+    lassign [pin_place [lindex $drivers 0]] x y
+    lassign [clock_arrival [sta_pin [lindex $drivers 0]] slow] clock arrival
+    foreach iterm [net_loads $net] {
+        lassign [pin_place $iterm] load_x load_y
+        if {[clear_route $macro_boxes $x $y $load_x $load_y]} continue
+        set best [list [expr {abs($x - $load_x) + abs($y - $load_y)}] {}]
+        foreach candidate $candidates {
+            lassign $candidate other other_x other_y other_clock other_arrival
+            if {$other_clock ne $clock || abs($other_arrival - $arrival) > $cts_level_tolerance ||
+                [llength [net_loads $other]] >= $cts_cluster_size ||
+                ![clear_route $macro_boxes $other_x $other_y $load_x $load_y]} continue
+            set distance [expr {abs($other_x - $load_x) + abs($other_y - $load_y)}]
+            if {$distance < [lindex $best 0]} {
+                set best [list $distance $other]
+            }
+        }
+        set name [[$iterm getInst] getName]
+        if {[lindex $best 1] eq ""} {
+            puts "$name stays on [$net getName] behind a macro"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $best 1]
+        puts [format "%s moved from %s to %s, %.0f um away" $name [$net getName] [[lindex $best 1] getName] [lindex $best 0]]
+    }
+    if {![llength [net_loads $net]]} {
+        set candidates [lsearch -all -inline -not -index 0 $candidates $net]
+        odb::dbInst_destroy [[lindex $drivers 0] getInst]
+        odb::dbNet_destroy $net
+    }
+}
 
 proc clock_means {corner} {
     estimate_parasitics -placement
@@ -158,23 +228,6 @@ dict for {branch sinks} $branch_sinks {
     dict set branch_top $branch [build_branch $sinks]
 }
 
-# the nets that can take one more load, with the places of their drivers and
-# the arrivals there
-proc tap_candidates {corner} {
-    global cts_cluster_size
-    set found {}
-    foreach net [tree_nets 0] {
-        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-        set loads [llength [net_loads $net]]
-        if {![llength $drivers] || $loads >= $cts_cluster_size} continue
-        set arrival [clock_arrival [sta_pin [lindex $drivers 0]] $corner]
-        if {[llength $arrival]} {
-            lappend found [list $net {*}[pin_place [lindex $drivers 0]] {*}$arrival $loads]
-        }
-    }
-    return $found
-}
-
 proc sink_arrival {sinks corner} {
     mean [lmap iterm $sinks {lindex [clock_arrival [sta_pin $iterm] $corner] 1}]
 }
@@ -210,7 +263,12 @@ dict for {branch sinks} $branch_sinks {
         lassign $candidate net cx cy tap_clock arrival loads
         set distance [expr {abs($cx - $x) + abs($cy - $y)}]
         if {$tap_clock ne $clock || $distance > $tap_reach || $loads >= $cts_cluster_size - 1} continue
-        lappend ranked [list [expr {abs($arrival + $delay + $tap_wire_delay * $distance - $target)}] $candidate]
+        set clear [clear_route $macro_boxes $cx $cy $x $y]
+        lappend ranked [list [expr {abs($arrival + $delay + $tap_wire_delay * $distance - $target)}] $candidate $clear]
+    }
+    # taps behind a macro from the branch are tried only if no other is in reach
+    if {[llength [lsearch -all -index 2 $ranked 1]]} {
+        set ranked [lsearch -all -inline -index 2 $ranked 1]
     }
     if {![llength $ranked]} {
         error "no tap on $clock within $tap_reach um of the branch of $group"
@@ -293,6 +351,19 @@ puts $hold_report
 set channel [open $build/reports/6_cts_hold.txt w]
 puts $channel $hold_report
 close $channel
+
+# trunk nets, which drive only buffers, are routed wide and apart on the
+# upper layers, where their extracted delay stays near the estimate
+create_ndr -name clock_trunk \
+    -width [concat {*}[lmap layer $clock_layers {list $layer $cts_trunk_width}]] \
+    -spacing [concat {*}[lmap layer $clock_layers {list $layer $cts_trunk_spacing}]]
+set trunk_count 0
+foreach net [concat [tree_nets 1] [lmap top [dict values $branch_top] {[$top findITerm X] getNet}]] {
+    if {![is_trunk $net]} continue
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+}
+puts "$trunk_count trunk nets with rule clock_trunk"
 
 estimate_parasitics -placement
 report_clock_arrivals $build/reports/6_cts_clocks.txt

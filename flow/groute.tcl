@@ -11,7 +11,7 @@ set_dont_use $place_dont_use
 set ::clock_tree_built 1
 read_checked_sdc sdc/func.sdc
 
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

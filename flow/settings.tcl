@@ -139,6 +139,14 @@ set cts_buffer_distance 200
 # one under 150 ps
 set cts_sink_slew 0.15
 set cts_branch_buffer sg13g2_buf_8
+# trunk nets at twice the spacing, on the layers that the clock's wire
+# estimate assumes; at twice the width as well, 58 trunk nets came out of
+# the checks' extraction without complete parasitics
+set clock_layers {Metal4 Metal5}
+set cts_trunk_width 0.20
+set cts_trunk_spacing 0.42
+# a trunk load moves only to a net whose driver is this close in arrival
+set cts_level_tolerance 0.05
 set cts_delay_buffer sg13g2_buf_4
 # every clock is brought to the mean insertion of clk_core
 set clock_reference clk_core

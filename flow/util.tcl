@@ -195,6 +195,36 @@ proc tree_nets {gated} {
     return $found
 }
 
+proc is_clock_buffer {iterm} {
+    string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]
+}
+
+proc is_trunk {net} {
+    set loads [net_loads $net]
+    expr {[llength $loads] && ![llength [lmap iterm $loads {expr {[is_clock_buffer $iterm] ? [continue] : 1}}]]}
+}
+
+# whether one of the two L-shaped routes between two points passes beside
+# every box, which the upper layers cannot cross over a macro
+proc clear_route {boxes x0 y0 x1 y1} {
+    foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+        lassign $corner cx cy
+        set clear 1
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            foreach {ax ay bx by} [list $x0 $y0 $cx $cy $cx $cy $x1 $y1] {
+                if {max($ax, $bx) > $bx0 && min($ax, $bx) < $bx1 && max($ay, $by) > $by0 && min($ay, $by) < $by1} {
+                    set clear 0
+                }
+            }
+        }
+        if {$clear} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc net_loads {net} {
     lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
 }
@@ -278,7 +308,7 @@ proc read_corners {} {
 }
 
 proc set_wire_model {} {
-    global layer_rc via_resistance
+    global layer_rc via_resistance clock_layers
     foreach {layer resistance capacitance} $layer_rc {
         set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
     }
@@ -286,7 +316,7 @@ proc set_wire_model {} {
         set_layer_rc -via $via -resistance $resistance
     }
     set_wire_rc -signal -layers {Metal2 Metal3}
-    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_wire_rc -clock -layers $clock_layers
 }
 
 proc slack_lines {check corner} {
@@ -409,8 +439,8 @@ proc report_clock_arrivals {file} {
 # a rerouted net can break the antenna rule again, so diodes and routing
 # alternate until the check is clean
 proc route_clean {prefix} {
-    global signal_layer_min signal_layer_max antenna_diode antenna_margin antenna_routes
-    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+    global signal_layer_min signal_layer_max clock_layers antenna_diode antenna_margin antenna_routes
+    set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock [join $clock_layers -]
     set pass 0
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
     while {[check_antennas -report_file ${prefix}_antennas.rpt] && $pass < $antenna_routes} {
