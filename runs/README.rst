@@ -91,10 +91,29 @@ it come from extracted parasitics.
      - 0
      - 0
      - 604,400
+   * - 09
+     - 335511f, clock-tree trials
+     - detailed route
+     - 0.301
+     - 0
+     - -0.020
+     - 0
+     - 0
+     -
+   * - 10
+     - 4ae1345 to 3489989
+     - global route
+     - 0.049 (tree)
+     -
+     - 0.050 (tree)
+     - 0
+     -
+     -
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
 only ``electrical`` and ``record`` failing.  Runs 06 to 08 are full runs of
 the flow in its own build folder, each with the changes that the run before
-it decided, and run 08 is the layout of the hand-off views and of the latest
-sign-off run.
+it decided.  Run 09 rebuilt the clock tree on run 08's stitched design, in a
+build folder of its own, and run 10 placed the interface cells in their pin
+channels with run 08's tree, without reaching detailed routing.
