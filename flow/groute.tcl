@@ -38,14 +38,14 @@ estimate_parasitics -placement
 detailed_placement
 route_globally
 
-# repair on routed estimates, then everything is routed again; repair inside
-# an incremental routing reroutes the congested cells at every buffer and took
-# over an hour
+# repair on routed estimates, with the changed nets routed again; with
+# congestion left, this reroutes the congested cells at every buffer
+global_route -start_incremental
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_setup_hold
 repair_setup_hold
 detailed_placement
-global_route -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/7_groute_congestion_repaired.rpt
 
 # diodes on long nets, routed in with the cells they move
