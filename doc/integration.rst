@@ -7,17 +7,18 @@ layers up to Metal5 and TopMetal1 for its supply straps, and leaves
 TopMetal2 to the chip.  It is delivered as the hand-off views listed in the
 README, built by ``make views`` from the final database.
 
-The figures in this document are from the routed layout of run 08 in the
-runs table, measured on its database with the hand-off scripts.  That layout
-is not signed off, and the figures are regenerated from the final run.
-Figures from other runs name their run.
+The figures in this document are from the signed-off layout of run 11 in
+the runs table, measured on its database with the hand-off scripts.  The
+release run 13 built the same database.  Figures from other runs name their
+run.
 
 Outline and pins
 ----------------
 
-The die is 2,295.36 um wide (west to east) and 1,538.46 um high, with its
+The die is 2,295.84 um wide (west to east) and 1,538.46 um high, with its
 origin at the lower left corner.  Every signal pin lies on the die edge, in a
 gap between two SRAM macros, and the pins of one group are one track apart.
+The spans below run from the first pin centre to the last.
 
 .. list-table::
    :header-rows: 1
@@ -31,32 +32,32 @@ gap between two SRAM macros, and the pins of one group are one track apart.
      - ``rst_dmd_n``, ``dmd_*``, ``clk_dmd``
      - 33
      - Metal3
-     - y 607.32 to 647.64
+     - y 612.78 to 647.64
    * - east
      - ``dec_*``
      - 43
      - Metal3
-     - y 726.60 to 867.72
+     - y 692.16 to 822.78
    * - north
      - ``s_axi_*``
      - 106
      - Metal2
-     - x 705.60 to 794.40
+     - x 714.24 to 794.88
    * - north
      - ``desc_*``, ``rst_cfg_n``, ``rst_core_n``, ``clk_cfg``, ``clk_core``
      - 70
      - Metal2
-     - x 1,500.00 to 1,589.28
+     - x 1,500.48 to 1,589.76
    * - south
      - ``scan_en``, ``scan_in[9:0]``, ``test_mode``
      - 12
      - Metal2
-     - x 705.60 to 710.88
+     - x 705.60 to 722.40
    * - south
      - ``scan_out[9:0]``
      - 10
      - Metal2
-     - x 1,500.00 to 1,589.28
+     - x 1,500.48 to 1,587.84
 
 The exact place of each pin is in the abstract.  Its obstructions cover the
 whole outline on Metal1 to Metal5, and TopMetal1 carries only the supply
@@ -75,23 +76,23 @@ Clocks
    * - ``clk_core``
      - 8.70 ns
      - main clock
-     - 1.868 / 0.790
+     - 1.798 / 0.768
    * - ``clk_cfg``
      - 17.40 ns
      - ``clk_core`` divided by two, rising edges aligned
-     - 1.778 / 0.762
+     - 1.877 / 0.790
    * - ``clk_dmd``
      - 12.715 ns
      - asynchronous to both
-     - 1.856 / 0.778
+     - 1.858 / 0.781
 
 ``clk_cfg`` must be generated from ``clk_core`` by a divide by two, and each
 of its rising edges must reach the block's pin together with a rising edge of
 ``clk_core``.  The block times the register transfer between the two as
 synchronous, with the uncertainty of the constraints already taken.  In run
-08 the tightest paths of that transfer are hold checks at the fast corner
-with 0.100 ns of slack from ``clk_cfg`` to ``clk_core`` and 0.169 ns the other
-way, so the two edges must arrive within 0.10 ns of each other at the pins.
+11 the tightest paths of that transfer are hold checks at the fast corner
+with 0.124 ns of slack from ``clk_cfg`` to ``clk_core`` and 0.122 ns the other
+way, so the two edges must arrive within 0.12 ns of each other at the pins.
 
 ``clk_dmd`` is asynchronous.  Its only paths into the other domains are Gray
 pointers and reset flags into two-stage synchronizers, so the chip needs no
@@ -230,23 +231,22 @@ TopMetal1 pins, with TopVia2 at each crossing of a strap with a pin of its own
 net.  These straps must cross at most 300 um apart, over the whole height of
 the block.
 
-The static drop of the block was 0.085% of the supply in the sign-off of run
-04, at the typical corner with the bench workload's 71.2 mW and every
-TopMetal1 pin held at the supply over its whole length.  The grid has not
-changed since.  The crossing pitch keeps the drop along the pins between
+The static drop of the block was 0.080% of the supply in the sign-off of run
+11, at the typical corner with the bench workload's 71.6 mW and every
+TopMetal1 pin held at the supply over its whole length.  The crossing pitch keeps the drop along the pins between
 crossings to a tenth of that figure:
 
-- the current per net is 71.2 mW / 1.20 V = 59.3 mA, or 1.98 mA for each of
-  the 30 straps, drawn evenly over 1,516 um (1.30 uA/um)
+- the current per net is 71.6 mW / 1.20 V = 59.7 mA, or 1.99 mA for each of
+  the 30 straps, drawn evenly over 1,516 um (1.31 uA/um)
 - a strap has 0.021 ohm/sq / 3.0 um = 7.0 mohm/um, the kit's TopMetal1
 - fed at crossings a distance p apart, a strap drops at most
-  1.30 uA/um x 7.0 mohm/um x p\ :sup:`2` / 8, which is 0.10 mV (0.0085%) at
+  1.31 uA/um x 7.0 mohm/um x p\ :sup:`2` / 8, which is 0.10 mV (0.0086%) at
   p = 300 um and 2.6 mV (0.22%) if it is fed at its ends alone
 - each crossing then carries at most 0.39 mA
 
 The Metal5 mesh also carries current between the straps and is left out,
 which overstates the drop along the pins.  With the crossings at 300 um the
-block uses about 0.094% of the supply, about 3% of the 3% limit, and 2.9% of
+block uses about 0.089% of the supply, about 3% of the 3% limit, and 2.9% of
 the supply is left to the chip between its supply and the TopMetal1 pins,
 TopVia2 included.  This is an estimate until the chip's bumps or pads and its
 TopMetal2 straps are known.
@@ -281,8 +281,8 @@ scan data input of every flop and opens every clock gate.
 Shift runs at 25 MHz (40 ns) with all three clocks from one source and
 timed together, so the tester drives ``clk_core``, ``clk_cfg`` and
 ``clk_dmd`` with the same waveform.  Through shift the tester holds
-``test_mode`` and ``scan_en`` at 1 and the three resets at 1.  In run 08 the
-shift mode has 3.821 ns of setup slack at the slow corner and 0.026 ns of
+``test_mode`` and ``scan_en`` at 1 and the three resets at 1.  In run 11 the
+shift mode has 3.856 ns of setup slack at the slow corner and 0.024 ns of
 hold slack at the fast corner.  Both test ports are held at 0 in functional
 operation.
 
@@ -307,21 +307,21 @@ edge at the pin and an ``sg13g2_buf_4`` driving each input:
      - slow
      - fast
    * - input setup slack
-     - +0.016 to +0.023
+     - +0.016 to +0.022
      - +0.004 to +0.006
    * - input hold slack
-     - -0.014 to -0.020
-     - -0.004 to -0.006
+     - -0.021 to -0.014
+     - -0.006 to -0.004
    * - latest clock to output
      - -0.001 to 0.000
      - 0.000
    * - earliest clock to output
-     - +0.032 to +0.041
-     - +0.017 to +0.023
+     - +0.031 to +0.041
+     - +0.018 to +0.025
 
 The models fall short of the flat timing in two places.  Their setup and
 hold constraints are single values, taken with an ideal edge at the input,
-so they do not see the slower edge of a real driver and are up to 23 ps
+so they do not see the slower edge of a real driver and are up to 22 ps
 optimistic for input setup.  Their earliest clock to output is up to 41 ps
 later than the flat netlist's, which is optimistic for the hold check at the
 chip's receiving register.  A chip timed with the models should keep 50 ps
@@ -330,6 +330,6 @@ parasitics.  The latest clock to output and the input hold agree or err on
 the safe side.
 
 A model written with the outside drivers of the constraints builds them into
-its arcs.  At the slow corner that moved the clock-tree and clock-to-output
+its arcs.  On run 08's layout at the slow corner that moved the clock-tree and clock-to-output
 arcs by up to 39 ps and the input setup constraints by up to 123 ps, so the
 models are written without them.

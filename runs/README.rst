@@ -109,6 +109,24 @@ it come from extracted parasitics.
      - 0
      -
      -
+   * - 11
+     - 8d061c7, 56cf34a from global route
+     - sign-off
+     - 0.172
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 616,032
+   * - 12
+     - 56cf34a and an ECO trial
+     - final
+     - 0.118
+     - 0
+     - 0.028
+     - 0
+     - 0
+     - 616,248
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -116,4 +134,6 @@ only ``electrical`` and ``record`` failing.  Runs 06 to 08 are full runs of
 the flow in its own build folder, each with the changes that the run before
 it decided.  Run 09 rebuilt the clock tree on run 08's stitched design, in a
 build folder of its own, and run 10 placed the interface cells in their pin
-channels with run 08's tree, without reaching detailed routing.
+channels with run 08's tree, without reaching detailed routing.  Run 11 is
+the first ``make signoff`` from a clean checkout, and run 12 an ECO trial
+on its routed database that was dropped.
