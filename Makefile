@@ -4,10 +4,10 @@ DESIGN := harq_combiner
 CONFIG := signoff/$(DESIGN).toml
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
-# a whole run writes its row to runs/signoff.csv; a release run adds --release
+# a whole run writes its row to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
-.PHONY: all test test-function test-flow test-early model signoff clean
+.PHONY: all test test-function test-flow test-early model signoff release clean
 
 all: test
 
@@ -35,6 +35,11 @@ signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > build/signoff/full/exit
 	$(MAKE) checks
 	exit $$(cat build/signoff/full/exit)
+
+# the release bars compare the figures with the record, which the command
+# will not write in the same run
+release: signoff views
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 clean:
 	rm -rf build/*

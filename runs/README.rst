@@ -127,6 +127,15 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,248
+   * - 13
+     - 06e0e7c, release 1.0
+     - sign-off, release bars
+     - 0.172
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 616,032
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -136,4 +145,5 @@ it decided.  Run 09 rebuilt the clock tree on run 08's stitched design, in a
 build folder of its own, and run 10 placed the interface cells in their pin
 channels with run 08's tree, without reaching detailed routing.  Run 11 is
 the first ``make signoff`` from a clean checkout, and run 12 an ECO trial
-on its routed database that was dropped.
+on its routed database that was dropped.  Run 13 is the release run, and
+gave SIGNOFF PASS with the release bars.

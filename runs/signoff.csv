@@ -1,0 +1,17 @@
+name,figure,value
+harq_combiner,bench_handoff_cycles,1971
+harq_combiner,bench_lane_rate,1
+harq_combiner,cell_area_um2,616032
+harq_combiner,core_area_um2,3.44943e+06
+harq_combiner,die_area_um2,3.53206e+06
+harq_combiner,die_aspect,1.4923
+harq_combiner,excepted_endpoints,6942
+harq_combiner,exceptions,10
+harq_combiner,hold_slack_ns,0.024046
+harq_combiner,max_delays_ns,8.7
+harq_combiner,period_ns,8.7
+harq_combiner,power_mw,71.5616
+harq_combiner,setup_slack_ns,0.171567
+harq_combiner,synth_cells,28600
+harq_combiner,timed_endpoints,29345
+harq_combiner,wire_length_um,2.96289e+06

@@ -9,40 +9,43 @@ implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
 
 ![layout](runs/layout.png)
 
-**Status: routed to GDS, not signed off.** The full sign-off run on the
-routed layout (run 05 in `runs/`) gives SIGNOFF FAIL: 28 checks pass, and
-the two that fail are listed in `signoff/pending`: macro pin capacitance and
-slew (`electrical`), and the missing `runs/signoff.csv` row (`record`). The
-project's own checks all pass. The RTL is frozen (see below).
+**Status: release 1.0, signed off.** Release 1.0 is commit 06e0e7c. Run 13
+in `runs/` built its layout with `make signoff` from a clean checkout with
+eight threads: SIGNOFF PASS, every project check passes, and its row is in
+`runs/signoff.csv`. The sign-off command with the release bars
+(`--release`) gives SIGNOFF PASS as well, and `make views` built the
+hand-off views from the same database. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures are from sign-off run 05 and `make checks` on one layout, built by
-the flow between commits 273d5db and 5a76916. The clock-tree, routing and
-ECO scripts committed after that were revised for the `electrical` item and
-have not yet been run to a full sign-off. Timing is with extracted
-parasitics, 5% OCV and the specification's uncertainties.
+Figures are from run 13 (sign-off and `make checks` on the layout that
+commit 06e0e7c builds), with extracted parasitics, 5% OCV and the
+specification's uncertainties. Run 11 built the same layout before it; the
+flow's stages gave identical databases in both runs. The `dec_ready` input
+reaches its registers with +0.327 ns of setup slack at the slow corner
+through three delay cells (1.99 ns) that its hold at the fast corner needs
+(flow's extraction, run 11).
 
 | target | specification | measured |
 |---|---|---|
-| setup, slow corner (1.08 V, 125 C), clk_core at 8.70 ns | slack >= 0 | +0.384 ns |
-| hold, fast corner (1.32 V, -40 C) | slack >= 0 | +0.030 ns (slow +0.143 ns) |
-| skew among flops outside the schedule | <= 0.6 ns | 0.598 ns slow, 0.314 ns fast |
-| insertion delay, offsets included | <= 2.7 ns | 2.286 ns slow, 1.030 ns fast |
-| clk_core mean insertion (plan) | 2.2 ns at slow | 1.880 ns |
-| scheduled offsets against the schedule | within 150 ps | worst 143 ps (FIFO port B, slow) |
-| hold buffers | < 8% of cell area | 0.55% (3,306 of 603,288 um2) |
-| starting utilization | 52% | 52.00% |
-| outline | 1.5:1, long west to east | core 2,275.7 x 1,515.8 um, die 2,295.4 x 1,538.5 um (3.53 mm2) |
+| setup, slow corner (1.08 V, 125 C), clk_core at 8.70 ns | slack >= 0 | +0.172 ns (func); shift +3.856 ns |
+| hold, all corners and both modes | slack >= 0 | +0.024 ns (shift, fast corner); func +0.043 ns fast, +0.131 ns slow |
+| skew among flops outside the schedule | <= 0.6 ns (design limit 0.45 ns) | 0.316 ns slow, 0.169 ns fast |
+| insertion delay, offsets included | <= 2.7 ns | 1.999 ns slow, 0.875 ns fast |
+| clk_core mean insertion (plan) | 2.2 ns at slow | 1.798 ns |
+| scheduled offsets against the schedule | within 150 ps (design limit 100 ps) | worst 78 ps |
+| hold buffers | < 8% of cell area | 0.98% (370 cells, 6,042 of 616,032 um2) |
+| starting utilization | 52% | 51.99% of the fixed core |
+| outline | 3,496,000 to 3,532,100 um2, aspect 1.45 to 1.55 | die 2,295.84 x 1,538.46 um, 3,532,058 um2, aspect 1.492 |
 | signal layers | Metal1 to Metal5 | nothing above Metal5 |
 | TopMetal2 | left to the chip | 0 shapes |
-| static IR drop | <= 3% per rail | 0.085% (estimate: fed over every TopMetal1 strap, no bump plan) |
-| slew and capacitance | Liberty limits | **open**: 22 macro pins over at slow |
+| static IR drop | <= 3% per rail | 0.080% (estimate: fed over every TopMetal1 strap, no bump plan) |
+| slew, capacitance, fanout | Liberty limits | no pin over; worst macro input slew 0.522 ns of 0.595, worst macro output load 13.4 fF of 64 |
 | DRC, LVS | clean | 0 markers, LVS clean |
 | lane rate (bench workload) | >= 0.99 value per lane per cycle | 1.000 |
 | hand-off (bench workload) | <= 191,000 cycles | 1,971 cycles |
 | cells | planned 31,000 | 24,914 logic cells (28,600 synthesized) at LANES = 4 |
-| power, workload at typical | | 71.2 mW (macros 34.1 mW) |
+| power, workload at typical | | 71.6 mW (macros 34.1 mW, clock 13.0 mW) |
 
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
@@ -52,21 +55,29 @@ was padded.
 ## Open and closed
 
 Closed: specification, reference model, RTL, testbench (12 runs, all pass,
-100% of lines and 99.2% of branches, 28 of 30 and 19 of 20 mutants caught),
-Murphi models, constraints for both modes, the flow to GDS, scan (ten
-chains, 5,250 flops, shift-simulated), the clock tree with its skew schedule,
-and every `signoff` check except the two open items.
+100% of lines and 99.2% of branches), Murphi models, constraints for both
+modes, the flow to GDS with the outline fixed at the frozen netlist's
+figures, scan (ten chains, 5,250 flops, shift-simulated), the clock tree
+with its skew schedule inside the design limits, every `signoff` check, the
+project's checks, the hand-off views and the integration notes.
 
-Open:
-- `electrical`: the read-data registers of banks 3 and 4 and the write-data
-  registers of banks 2 and 3 are placed away from their macro's pins, so
-  the macro-driven nets are long. The fix is to keep each bank's registers
-  in its pin channel and to buffer macro outputs after routing.
-- `record`: `runs/signoff.csv` is written by the first full run with
-  `--record`.
+Open and weak:
+- Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
+  bank 3 held on) survives in sign-off and is proved equivalent to the
+  design by `make proofs`. Mutant 104 (the FIFO's read-side hold-off two
+  cycles short) survives: at the specified clocks no run can fill the FIFO
+  within the hold-off, so no bench run sees it.
 - The IR-drop figure assumes feeds on every TopMetal1 strap; the chip's bump
   or pad positions are not known here.
-- The clock skew is 2 ps inside its limit at the slow corner.
+- LANES = 2 elaborates in Yosys (and LANES = 3 is refused), but the bench,
+  the flow and sign-off run LANES = 4 only.
+- The bench cannot see the port A/port B same-word rule of the macros; an
+  RTL assertion covers it.
+- The flow's own reports count antenna diodes as fanout and list 21
+  drivers over the Liberty fanout limit of 8; sign-off counts them as
+  capacitance and finds none over it.
+- In a clean checkout outside the project's folder the `lock` check has no
+  lock to read and is not applicable; it passes in the project's tree.
 
 RTL freeze: the RTL is frozen at the commit that first carries this line.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -78,7 +89,8 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs `signoff run signoff/harq_combiner.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement (it
+lock,design,bench,coverage,mutants`, the formal proofs (`make proofs`, with
+SymbiYosys), the flow through global placement (it
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the
 placed database and the floorplan check. `signoff` is a tool that the
@@ -89,10 +101,12 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the whole layout from a clean checkout, the full `signoff run` and `make checks` |
+| `make signoff` | the whole layout from a clean checkout, the full `signoff run` with `--record` and `make checks` |
+| `make release` | `make signoff`, `make views`, and then `signoff run --release` against the record |
 | `make final` | the flow to the routed, filled database and GDS |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC |
-| `make checks` | the project's own checks (skew, insertion, offsets, hold-buffer area, utilization, TopMetal2 spacing, scan shift, four-state reset) |
+| `make views` | hand-off views (below) |
+| `make proofs` | the formal proofs behind the mutant results |
+| `make checks` | the project's own checks (skew, insertion, offsets, hold-buffer area, utilization, TopMetal2 spacing, scan shift, four-state reset, clock slew) |
 | `make model` | the Murphi models, outside CI; needs the distribution's `rumur` |
 | `make synth`, `make place`, `make groute` | flow stages |
 
