@@ -5,8 +5,12 @@ The plan was reviewed before design work from the requirements and the plan
 alone, by reviewers who had no part in it.  Each finding below was shown on a
 concrete case, and the plan was changed before the RTL was written.  A second
 review of the plan (S1 to S4) followed, and its changes are in the interface
-specification and the design plan.  Runs named in the last column are bench
-runs (``+test=NAME``), Murphi models (``make model``) or flow stages.
+specification and the design plan.  The plan of release 1.1, the symmetric
+saturation made as a functional ECO on the release 1.0 layout, had a review of
+its own (E1 to E4).  E1, that the ECO's sign-off configuration would fail the
+lock check by including the locked limits under another name, was tried and is
+not a fault.  Runs named in the last column are bench runs (``+test=NAME``),
+Murphi models (``make model``), flow stages or sign-off checks.
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +154,37 @@ runs (``+test=NAME``), Murphi models (``make model``) or flow stages.
      - LANES is 2 or 4 and elaboration stops otherwise; with 2 lanes, lane l
        takes j mod 2 = l
      - elaboration of the top (LANES = 4 is built)
+   * - E2
+     - medium
+     - fill is redone over the free rows and a timing ECO then upsizes or
+       buffers a cell in the forwarding loop; with no free site left,
+       legalization shifts a neighbour, first the leaf clock buffers beside
+       the lane registers, and the frozen clock tree and cells_moved fail
+     - every release 1.0 cell is fixed first; fill is removed only under the
+       ECO cells; the ECO cells are checked for slew and capacitance before
+       routing and nothing is sized or buffered; the emptied sites are filled
+       after routing, and no legalizer runs
+     - ``frozen`` (placement, clock tree) and ``placement`` of the ECO's
+       sign-off; ``cells_moved`` goal
+   * - E3
+     - medium
+     - a fill site beside a lane register has a Metal1 segment or Via1 of an
+       unrelated crossbar net over it; a cell placed there shorts its pins
+       to that wire, and only the changed nets are rerouted
+     - a site is taken only where no other net's Metal1 or Via1 lies within
+       the Metal1 spacing of the footprint, and where each signal pin has a
+       Metal2 track free of other nets' Metal2 and Via2 across its row; the
+       other nets are held as fixed shapes while the changed nets are routed,
+       and a held net that blocks them is released and counted
+     - ``routing``, ``drc`` and ``nets_rerouted`` of the ECO's sign-off; the
+       list of rerouted and released nets in the ECO's report
+   * - E4
+     - medium
+     - synthesis maps each merged-word bit's input cone as one network and
+       names no net after a saturator, so a cone-by-cone difference of the
+       two netlists grows to hundreds of cells
+     - add-only at the merged-word registers: bit 0's D net becomes bit 0 OR
+       (byte = 0x80) in three cells a byte (or4, nor3, a21o), 48 in all,
+       with 16 D nets cut and no cell removed
+     - ``equiv`` and ``rtl`` of the ECO's sign-off against the patched RTL;
+       ``cells_added`` and ``cells_removed`` goals

@@ -340,8 +340,12 @@ process p:
 
     sum[p][A] = sat8(sum[p][A] + (c_j ? -x : x))
 
-where sat8 clamps to -128 to 127.  Sums of a process outside 0 to N-1 are not
-touched.  Repetition (L > N, or s + L > N) adds more copies onto the same
+where sat8 clamps to the symmetric range -127 to 127, so that a soft value
+and its negation are both representable.  A total below -127 gives -127, and
+so does a total of exactly -128 without overflow (for example -112 plus -16).
+Release 1.0 clamps to -128 to 127 instead, and gives -128 for those totals;
+release 1.1 is the first with the symmetric range.  Sums of a process outside
+0 to N-1 are not touched.  Repetition (L > N, or s + L > N) adds more copies onto the same
 sums.  Because every addition saturates, the order matters: values are added
 in subpacket order, and subpackets in descriptor order.
 

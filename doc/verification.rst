@@ -122,9 +122,10 @@ Runs
        subpacket of its own in between.
      - R1, R3
    * - ``saturate``
-     - case file: repetition to +127 and -128 with mask 0 and with a full
-       mask, random codes at both ends, and L = 16380.  Then repeated
-       extremes of random sign.
+     - case file: repetition to +127 and to the lower clamp (-128 in
+       release 1.0, -127 in release 1.1) with mask 0 and with a full mask,
+       random codes at both ends, and L = 16380.  Then repeated extremes of
+       random sign.  Release 1.1 adds the directed checks described below.
      - 
    * - ``geometry``
      - case file: every legal m with the smallest J, the largest J and an
@@ -351,3 +352,109 @@ is the seventh ``clk_core`` edge after the descriptor's transfer, and the
 ``backpressure`` run takes that edge as given.  The sums are checked only
 through readouts, so a fault in sums that no later readout covers goes
 unseen.  Under Verilator the checks for unknown outputs cannot fail.
+
+Release 1.1 testbench
+---------------------
+
+Release 1.1 clamps every sum to -127 to 127, so a total of -128 gives -127
+whether or not the addition overflows.  Its testbench and model are not
+edited in ``tb/`` and ``model/``.  They are kept as the patch
+``eco/saturation/bench.patch`` against release 1.0, which ``make eco-src``
+applies together with the RTL patch in ``build/eco/saturation/src``.  The
+patched model then writes the case files there and runs its self-test.  The
+patch changes ``sat8`` in the scoreboard package and in the model, the
+``saturate`` case and run, and the self-test, which checks the clamp on the
+totals below and a worked case of nine passes over N = 16.  It also adds the
+plusarg ``+cases=DIR`` (default ``tests/cases``), through which the runs of
+``eco/saturation/design.json`` read the patched cases from the repository
+root.
+
+The ``saturate`` run begins with directed subpackets of user 0, whose mask is
+0, and compares 194 of their sums on the readout with values worked out by
+hand, besides the scoreboard.  The case file then repeats the same stimulus
+as computed by the patched model, ahead of the release 1.0 content of the
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - part
+     - stimulus
+     - sums checked
+   * - ladder
+     - m = 2 with N = 16, where a lane hits its word in every cycle, and with
+       N = 128, where the word comes back from its bank every eighth cycle.
+       Eight passes, then the first block once more (L = 8N + N/4).
+     - as the last hit on their word, -120 - 16 and -112 - 16 give -127,
+       120 + 15 gives 127 and -127 - 1 gives -127.  A sum landed on -127 in
+       the eighth pass stays there beside the later hits on its word.
+       -112 - 15 and -112 - 14 give -127 and -126 without a clamp.
+   * - distance 1 to 5
+     - sums 0 to 15 brought to -112, then sums 0, 4, 8 and 12 landed on -128
+       by the first word of a subpacket with J = 4 x distance, then one word
+       that hits them again exactly that many cycles later.  The three
+       subpackets are held until all their words are in the FIFO.
+     - on the same sums, -127 + 15 gives -112, and -127 - 16, -127 + 0 and
+       -127 - 1 give -127.  When the last word hits sums 2, 6, 10 and 14 of
+       the same words instead (start J), the landed sums stay at -127,
+       -112 + 15 gives -97 and -112 - 16 gives -127.
+
+The clamps are checked on the last hit of their word, because every hit
+passes the whole word through the saturation.  A sum that a wrong clamp
+leaves at -128 after an overflow becomes -127 at the next hit on any sum of
+its word.  A scratch copy of the RTL with the release 1.0 result on overflow
+got through an earlier ladder that left its overflowing sums beside later
+hits, and was caught only by the distance groups.  The present ladder
+catches it.  The distances were confirmed once in a scratch
+copy of the bench that printed, for each lane, the nearest earlier hit on
+the issued word (``issue_hit`` in ``acc_lane``).  The last word of each group
+met its word at exactly 1 to 5 cycles in all four lanes, and the N = 128
+ladder never met a word within five cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - action
+   * - ``eco-bench``
+     - builds the patched testbench on the patched RTL in
+       ``build/eco_bench/patched`` and runs the twelve runs of
+       ``eco/saturation/design.json``.  It fails when a run does not end
+       with ``BENCH PASS``.
+   * - ``eco-bench-release-1.0``
+     - builds the patched testbench on the release 1.0 RTL of ``rtl/`` in
+       ``build/eco_bench/release_1.0`` and runs ``saturate``.  It passes
+       only when the run ends with ``BENCH FAIL`` and one of its errors is a
+       sum of -128 where -127 is wanted, and prints the first such line.
+
+Both targets are in ``eco/saturation/bench.mk`` and use the patched copy of
+``make eco-src``.  On the release 1.0 RTL the ``saturate`` run failed at its
+first readout with this line and stopped after twelve errors::
+
+  [6581.6 ns] ERROR N 16, -120 - 16 overflows: sum 0 of readout 189 is -128, want -127
+
+In a scratch build with the error limit raised, 113 of the 194 sums failed on
+release 1.0.  These were every sum at the floor in both ladders and all 50
+sums of the distance groups, where -127 + 15 gives -113.  The sums at 127 and
+above -127 passed, as they must.
+
+The sign-off function checks of the ECO (``signoff run
+signoff/harq_combiner_saturation.toml`` with ``--only
+lock,design,bench,coverage,mutants`` and four jobs) gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass
+   * - coverage
+     - 829 of 829 lines, 356 of 359 branches
+   * - mutants
+     - 29 of 30 over all modules, 19 of 20 in control logic
+
+The survivors are mutants 13 and 104 of release 1.0 (Mutants).  The one
+mutant drawn in the new saturator, number 28, inverts the test for -128 in
+lane 3 and is caught.
