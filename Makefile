@@ -6,6 +6,8 @@ CONFIG := signoff/$(DESIGN).toml
 ECO_CONFIG := signoff/$(DESIGN)_saturation.toml
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
+# each of two sign-off runs side by side
+SIGNOFF_PAIR_JOBS ?= 7
 # a whole run writes its row to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
@@ -37,16 +39,19 @@ test-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/$(DESIGN)/4_place.odb
 
 # both releases from a clean checkout, the sign-off command on each and the
-# project's own checks on both databases; each command's exit status waits
-# beside its report until the checks have run
+# project's checks on both databases; the two sign-off runs share the
+# machine, and each exit status waits beside its report until the checks
+# have run
 signoff: final eco-final eco-synth
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full; echo $$? > build/signoff/full/exit
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/saturation; \
-		echo $$? > build/signoff/saturation/exit
-	$(MAKE) checks; echo $$? > build/signoff/full/checks_exit
-	$(MAKE) eco-checks; echo $$? > build/signoff/saturation/checks_exit
-	exit $$(( $$(cat build/signoff/full/exit) + $$(cat build/signoff/saturation/exit) \
-		+ $$(cat build/signoff/full/checks_exit) + $$(cat build/signoff/saturation/checks_exit) ))
+	signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff_full.log 2>&1; \
+		echo $$? > build/signoff_full.exit & \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/saturation \
+		> build/signoff_saturation.log 2>&1; echo $$? > build/signoff_saturation.exit & \
+	wait; tail -n 3 build/signoff_full.log build/signoff_saturation.log
+	$(MAKE) checks; echo $$? > build/checks_full.exit
+	$(MAKE) eco-checks; echo $$? > build/checks_saturation.exit
+	exit $$(( $$(cat build/signoff_full.exit) + $$(cat build/signoff_saturation.exit) \
+		+ $$(cat build/checks_full.exit) + $$(cat build/checks_saturation.exit) ))
 
 # the project's checks on the ECO's database; the floorplan, the scan chains
 # and the placement reference before hold repair are release 1.0's
@@ -57,10 +62,12 @@ eco-checks:
 # the release bars compare the figures with the record, which the command
 # will not write in the same run
 release: signoff views eco-views
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release; echo $$? > build/signoff/release.exit
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/saturation_release; \
-		echo $$? > build/signoff/saturation_release.exit
-	exit $$(( $$(cat build/signoff/release.exit) + $$(cat build/signoff/saturation_release.exit) ))
+	signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/release > build/release_full.log 2>&1; \
+		echo $$? > build/release_full.exit & \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/saturation_release \
+		> build/release_saturation.log 2>&1; echo $$? > build/release_saturation.exit & \
+	wait; tail -n 3 build/release_full.log build/release_saturation.log
+	exit $$(( $$(cat build/release_full.exit) + $$(cat build/release_saturation.exit) ))
 
 clean:
 	rm -rf build/*

@@ -29,4 +29,4 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend options -display_option [list Layers/[$layer getName] false]
     }
 }
-save_image -area [list $x0 $y0 $x1 $y1] -resolution 0.25 {*}$options $build/eco_rows.png
+save_image -area [list $x0 $y0 $x1 $y1] -resolution 0.5 {*}$options $build/eco_rows.png

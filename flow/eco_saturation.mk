@@ -29,7 +29,8 @@ ECO_ENV := FLOW_BUILD=$(ECO_BUILD) FLOW_START=$(ECO_START) FLOW_THREADS=$(THREAD
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/synth.v
 eco-final: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/reports/final_summary.txt \
-	$(ECO_BUILD)/final.png $(ECO_BUILD)/eco_rows.png
+	$(ECO_BUILD)/final.png $(ECO_BUILD)/eco_rows.png $(ECO_BUILD)/reports/loop_timing.txt \
+	$(ECO_BUILD)/reports/loop_timing_start.txt
 
 $(ECO_HASHES) $(ECO_LOGS) $(ECO_BUILD)/reports:
 	mkdir -p $@
@@ -79,6 +80,19 @@ $(eval $(call eco_hashed,report,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final_slow.s
 	$(FLOW_COMMON)))
 $(eval $(call eco_hashed,final_image,$(ECO_BUILD)/final.odb flow/image.tcl))
 $(eval $(call eco_hashed,rows_image,$(ECO_BUILD)/final.odb $(ECO_BUILD)/reports/eco_cells.txt flow/eco_image.tcl))
+
+# the lane forwarding loop before and after, from extracted parasitics
+$(eval $(call eco_hashed,loop_timing,$(ECO_BUILD)/final.odb $(ECO_BUILD)/final_slow.spef $(ECO_BUILD)/final_fast.spef \
+	flow/eco_loop_timing.tcl sdc/func.sdc $(FLOW_COMMON)))
+$(eval $(call eco_hashed,loop_timing_start,$(ECO_START)/final.odb $(ECO_START)/final_slow.spef \
+	$(ECO_START)/final_fast.spef flow/eco_loop_timing.tcl sdc/func.sdc $(FLOW_COMMON)))
+
+$(ECO_BUILD)/reports/loop_timing.txt: $(ECO_HASHES)/loop_timing.sha
+	export FLOW_LOOP_TIMING=$@; $(call eco_stage,eco_loop_timing)
+
+$(ECO_BUILD)/reports/loop_timing_start.txt: $(ECO_HASHES)/loop_timing_start.sha
+	export FLOW_LOOP_TIMING=$@; FLOW_BUILD=$(ECO_START) FLOW_THREADS=$(THREADS) $(FLOW_OPENROAD) flow/eco_loop_timing.tcl \
+		> $(ECO_LOGS)/eco_loop_timing_start.log 2>&1 || { tail -n 25 $(ECO_LOGS)/eco_loop_timing_start.log; exit 1; }
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_HASHES)/final.sha
 	$(call eco_stage,final)
