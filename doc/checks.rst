@@ -11,6 +11,12 @@ because a file is missing, a tool stops, a report cannot be read or the
 time-out of 30 minutes is reached, prints FAIL as well.  Logs and
 intermediate files are written to ``build/checks/``.
 
+``make eco-checks`` runs the same checks on release 1.1, the ECO's database
+in ``build/eco/saturation/``, with its own synthesis for the four-state
+reset check and its logs in ``build/checks/saturation/``.  The utilization
+check and the placement reference of the hold-area check stay release 1.0's,
+since the ECO places no cell through the flow's placer.
+
 Running the checks
 ------------------
 

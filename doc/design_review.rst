@@ -172,12 +172,12 @@ Murphi models (``make model``), flow stages or sign-off checks.
        unrelated crossbar net over it; a cell placed there shorts its pins
        to that wire, and only the changed nets are rerouted
      - a site is taken only where no other net's Metal1 or Via1 lies within
-       the Metal1 spacing of the footprint, and where each signal pin has a
-       Metal2 track free of other nets' Metal2 and Via2 across its row; the
-       other nets are held as fixed shapes while the changed nets are routed,
-       and a held net that blocks them is released and counted
-     - ``routing``, ``drc`` and ``nets_rerouted`` of the ECO's sign-off; the
-       list of rerouted and released nets in the ECO's report
+       the Metal1 spacing of the footprint (no net had to join the reroute
+       set for it), and where each signal pin has a Metal2 track free of
+       other nets' Metal2 and Via2 across its row; the nets that the router
+       moves beyond the changed ones are listed in the ECO's report
+     - ``routing``, ``drc`` and ``nets_rerouted`` of the ECO's sign-off (177
+       against 176, open); the ECO's report (run 14)
    * - E4
      - medium
      - synthesis maps each merged-word bit's input cone as one network and

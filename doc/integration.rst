@@ -12,6 +12,20 @@ the runs table, measured on its database with the hand-off scripts.  The
 release run 13 built the same database.  Figures from other runs name their
 run.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the function only: every sum is clamped to -127 to +127
+instead of -128 to +127 (section "Combining" of the interface
+specification).  It is the release 1.0 layout with 48 cells added at the
+lanes' merged-word registers and the nets to them routed again.  No cell of
+release 1.0 was moved or removed, and the outline, pins, pin order, clock
+tree, supply straps and port budgets are those of release 1.0, so the chip
+takes release 1.1 exactly as it takes release 1.0.  Its hand-off views are
+built by ``make eco-views`` from the ECO's database, and its timing models
+differ from release 1.0's only by the paths through the new cells, inside
+the block.
+
 Outline and pins
 ----------------
 

@@ -136,6 +136,15 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,032
+   * - 14
+     - bf9d881 to 9b50821, ECO trials on run 13's layout
+     - sign-off
+     - 0.172
+     - 0
+     - 0.024
+     - 
+     - 0
+     - 616,613
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -146,4 +155,6 @@ build folder of its own, and run 10 placed the interface cells in their pin
 channels with run 08's tree, without reaching detailed routing.  Run 11 is
 the first ``make signoff`` from a clean checkout, and run 12 an ECO trial
 on its routed database that was dropped.  Run 13 is the release run, and
-gave SIGNOFF PASS with the release bars.
+gave SIGNOFF PASS with the release bars.  Run 14 developed the ECO of
+release 1.1 (the symmetric saturation) on run 13's routed database, in
+``build/eco/saturation``.

@@ -9,12 +9,31 @@ implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
 
 ![layout](runs/layout.png)
 
-**Status: release 1.0, signed off.** Release 1.0 is commit 06e0e7c. Run 13
-in `runs/` built its layout with `make signoff` from a clean checkout with
-eight threads: SIGNOFF PASS, every project check passes, and its row is in
-`runs/signoff.csv`. The sign-off command with the release bars
-(`--release`) gives SIGNOFF PASS as well, and `make views` built the
-hand-off views from the same database. The RTL is frozen (see below).
+**Status: release 1.0 is signed off; release 1.1 is built and not signed
+off.**
+
+| release | what it is | commit | run | verdict |
+|---|---|---|---|---|
+| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13 | SIGNOFF PASS, also with `--release` |
+| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | RELEASE_COMMIT | 15 | SIGNOFF OPEN: every check passes except the goal `nets_rerouted` (177 against 176), which is pending |
+
+Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
+clean checkout with eight threads: SIGNOFF PASS, every project check
+passes, and its row is in `runs/signoff.csv`. The sign-off command with the
+release bars (`--release`) gives SIGNOFF PASS as well, and `make views`
+built the hand-off views from the same database. The RTL is frozen and
+locked at release 1.0 (see below).
+
+Release 1.1 is an ECO on release 1.0's routed database (`make eco-final`,
+`flow/eco_saturation.tcl`): 48 cells added at the lanes' merged-word
+registers, no release 1.0 cell moved or removed, the clock tree, pins and
+outline unchanged. Its RTL and test changes are patches in `eco/saturation/`
+that make applies to a copy. Run 15 rebuilt both releases from a clean
+checkout of commit RELEASE_COMMIT with `make release`. Release 1.1 misses
+one of its own ECO goals: the router moved one net beyond the 176 that the
+logic difference routes again (`signoff/pending`, `runs/14_eco_saturation.rst`),
+so it is not signed off, and `signoff run --release` on it fails on that
+open item.
 
 ## Targets and results
 
@@ -47,6 +66,27 @@ through three delay cells (1.99 ns) that its hold at the fast corner needs
 | cells | planned 31,000 | 24,914 logic cells (28,600 synthesized) at LANES = 4 |
 | power, workload at typical | | 71.6 mW (macros 34.1 mW, clock 13.0 mW) |
 
+### Release 1.1
+
+Figures are from run 15 (`make release` in a clean checkout of commit
+RELEASE_COMMIT), sign-off and `make eco-checks` on the ECO's database, with
+the same parasitics, OCV and uncertainties. The ECO changes nothing that the
+clock figures depend on, and they equal release 1.0's.
+
+| target | specification or goal | release 1.0 | release 1.1 |
+|---|---|---|---|
+| setup, slow corner | slack >= 0 | +0.172 ns | +0.172 ns |
+| hold, all corners and both modes | slack >= 0 | +0.024 ns | +0.024 ns |
+| forwarding loop (merged word to merged word), setup slow / hold fast | slack >= 0 | +3.386 / +0.361 ns | +2.536 / +0.376 ns |
+| skew, insertion, offsets | 0.6 ns, 2.7 ns, 150 ps | 0.316 ns, 1.999 ns, 78 ps | 0.316 ns, 1.999 ns, 78 ps |
+| hold buffers | < 8% of cell area | 0.98% | 0.98% (6,042 of 616,613 um2) |
+| cells added, removed, moved | 48, 0, 0 (logic difference) | | 48, 0, 0 |
+| nets rerouted | 176 (logic difference) | | 177 (open) |
+| equivalence with the patched RTL's synthesis, RTL check | proved | | pass, pass |
+| bench (12 runs), coverage, mutants | all pass, 90%, 85% / 70% | | 12 of 12, 100% lines and 99.2% branches, 29 of 30 and 19 of 20 |
+| DRC, LVS, antennas | clean | clean | clean |
+| power, workload at typical | | 71.6 mW | 71.6 mW |
+
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
 logic cells, so the planned size is corrected to that figure and nothing
@@ -59,9 +99,13 @@ Closed: specification, reference model, RTL, testbench (12 runs, all pass,
 modes, the flow to GDS with the outline fixed at the frozen netlist's
 figures, scan (ten chains, 5,250 flops, shift-simulated), the clock tree
 with its skew schedule inside the design limits, every `signoff` check, the
-project's checks, the hand-off views and the integration notes.
+project's checks, the hand-off views and the integration notes (release
+1.0). For release 1.1: the RTL, bench and model patches, the ECO stage, its
+sign-off configuration with the frozen table, every `signoff` check but the
+goal `nets_rerouted`, the project's checks on its database, its hand-off
+views and the design review rows E2 to E4.
 
-Open and weak:
+Open and weak (release 1.0, and 1.1 where the same):
 - Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
   bank 3 held on) survives in sign-off and is proved equivalent to the
   design by `make proofs`. Mutant 104 (the FIFO's read-side hold-off two
@@ -79,8 +123,24 @@ Open and weak:
 - In a clean checkout outside the project's folder the `lock` check has no
   lock to read and is not applicable; it passes in the project's tree.
 
-RTL freeze: the RTL is frozen at the commit that first carries this line.
-Later RTL changes need a reason from a report, a review or a failing test.
+Release 1.1, open and weak:
+- `nets_rerouted` is 177 against the goal of 176 from the logic difference
+  (128 D nets and 48 new nets): the incremental detailed route moves one
+  other net, `_00095_`, beside the lane 1, byte 0 cells. Holding every other
+  net fixed crashed the router or left markers at release 1.0 register pins
+  (run 14). It stands in `signoff/pending`, so release 1.1 is not signed
+  off.
+- The forwarding-distance checks of the 1.1 `saturate` run rely on the
+  controller combining the held subpackets back to back; the bench does not
+  check the distances itself (they were confirmed once in a scratch copy).
+- A clamp checked beside a later hit on the same word is weak against a
+  wrong clamp at -128, because the next hit clamps the whole word again.
+- CI now builds the 1.1 bench twice with Verilator and takes about 21
+  minutes (run on a loaded machine), against an aim of 20.
+
+RTL freeze: the RTL is frozen at the commit that first carries this line,
+and locked at release 1.0. Release 1.1's RTL change is a patch in
+`eco/saturation/`, which make applies to a copy.
 
 ## Use
 
@@ -89,7 +149,10 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It runs `signoff run signoff/harq_combiner.toml --only
-lock,design,bench,coverage,mutants`, the formal proofs (`make proofs`, with
+lock,design,bench,coverage,mutants`, the same on release 1.1's configuration
+`signoff/harq_combiner_saturation.toml` after `make eco-src` has applied
+its patches, `make eco-bench-release-1.0` (the 1.1 bench must fail on the
+release 1.0 RTL, on a sum of -128 where -127 is wanted), the formal proofs (`make proofs`, with
 SymbiYosys), the flow through global placement (it
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the
@@ -101,8 +164,12 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the whole layout from a clean checkout, the full `signoff run` with `--record` and `make checks` |
-| `make release` | `make signoff`, `make views`, and then `signoff run --release` against the record |
+| `make signoff` | both releases from a clean checkout, the full `signoff run` with `--record` on each configuration, `make checks` and `make eco-checks` |
+| `make release` | `make signoff`, `make views`, `make eco-views`, and then `signoff run --release` on both configurations |
+| `make eco-src` | the release 1.0 RTL, bench and model copied to `build/eco/saturation/src` and patched, cases generated |
+| `make eco-synth`, `make eco-final` | synthesis of the patched RTL; the ECO on release 1.0's final database, to GDS, extraction and reports |
+| `make eco-views`, `make eco-checks` | hand-off views and the project's checks of release 1.1 |
+| `make eco-bench`, `make eco-bench-release-1.0` | the 1.1 bench on the patched RTL, and on the release 1.0 RTL where it must fail |
 | `make final` | the flow to the routed, filled database and GDS |
 | `make views` | hand-off views (below) |
 | `make proofs` | the formal proofs behind the mutant results |
@@ -131,6 +198,9 @@ has changed.
 | `func_sdc_check.txt`, `shift_sdc_check.txt` | the standalone constraints read alone in OpenSTA, with the slacks they reproduce | `make views` |
 | `harq_combiner_skew_schedule.csv` | the skew schedule as built, with each row's paths and slacks | `make views` |
 | skew schedule table in `doc/clocking.rst` | the same schedule for the clocking document | `make clocking-table FLOW_RUN='run NN'` |
+
+`make eco-views` builds the same views of release 1.1 into
+`build/eco/saturation/views/`, from the ECO's database.
 
 `doc/integration.rst` describes how the chip takes the block.
 
