@@ -40,13 +40,14 @@ test-early: place
 
 # both releases from a clean checkout, the sign-off command on each and the
 # project's checks on both databases; the two sign-off runs share the
-# machine, and each exit status waits beside its report until the checks
+# machine, the second a minute later so that their writes of the record do
+# not meet, and each exit status waits beside its report until the checks
 # have run
 signoff: final eco-final eco-synth
-	signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff_full.log 2>&1; \
-		echo $$? > build/signoff_full.exit & \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/saturation \
-		> build/signoff_saturation.log 2>&1; echo $$? > build/signoff_saturation.exit & \
+	{ signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff_full.log 2>&1; \
+		echo $$? > build/signoff_full.exit; } & \
+	{ sleep 60; signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/saturation \
+		> build/signoff_saturation.log 2>&1; echo $$? > build/signoff_saturation.exit; } & \
 	wait; tail -n 3 build/signoff_full.log build/signoff_saturation.log
 	$(MAKE) checks; echo $$? > build/checks_full.exit
 	$(MAKE) eco-checks; echo $$? > build/checks_saturation.exit
@@ -62,10 +63,10 @@ eco-checks:
 # the release bars compare the figures with the record, which the command
 # will not write in the same run
 release: signoff views eco-views
-	signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/release > build/release_full.log 2>&1; \
-		echo $$? > build/release_full.exit & \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/saturation_release \
-		> build/release_saturation.log 2>&1; echo $$? > build/release_saturation.exit & \
+	{ signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/release > build/release_full.log 2>&1; \
+		echo $$? > build/release_full.exit; } & \
+	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/saturation_release \
+		> build/release_saturation.log 2>&1; echo $$? > build/release_saturation.exit; } & \
 	wait; tail -n 3 build/release_full.log build/release_saturation.log
 	exit $$(( $$(cat build/release_full.exit) + $$(cat build/release_saturation.exit) ))
 
