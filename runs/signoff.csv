@@ -15,3 +15,19 @@ harq_combiner,setup_slack_ns,0.171567
 harq_combiner,synth_cells,28600
 harq_combiner,timed_endpoints,29345
 harq_combiner,wire_length_um,2.96289e+06
+harq_combiner_saturation,bench_handoff_cycles,1971
+harq_combiner_saturation,bench_lane_rate,1
+harq_combiner_saturation,cell_area_um2,616613
+harq_combiner_saturation,core_area_um2,3.44943e+06
+harq_combiner_saturation,die_area_um2,3.53206e+06
+harq_combiner_saturation,die_aspect,1.4923
+harq_combiner_saturation,excepted_endpoints,6942
+harq_combiner_saturation,exceptions,10
+harq_combiner_saturation,hold_slack_ns,0.024035
+harq_combiner_saturation,max_delays_ns,8.7
+harq_combiner_saturation,period_ns,8.7
+harq_combiner_saturation,power_mw,71.5833
+harq_combiner_saturation,setup_slack_ns,0.171567
+harq_combiner_saturation,synth_cells,28800
+harq_combiner_saturation,timed_endpoints,29345
+harq_combiner_saturation,wire_length_um,2.96633e+06

@@ -15,7 +15,7 @@ off.**
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13 | SIGNOFF PASS, also with `--release` |
-| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | RELEASE_COMMIT | 15 | SIGNOFF OPEN: every check passes except the goal `nets_rerouted` (177 against 176), which is pending |
+| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | 9b50821 | 15 | SIGNOFF OPEN: every check passes except the goal `nets_rerouted` (177 against 176), which is pending |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -29,7 +29,11 @@ Release 1.1 is an ECO on release 1.0's routed database (`make eco-final`,
 registers, no release 1.0 cell moved or removed, the clock tree, pins and
 outline unchanged. Its RTL and test changes are patches in `eco/saturation/`
 that make applies to a copy. Run 15 rebuilt both releases from a clean
-checkout of commit RELEASE_COMMIT with `make release`. Release 1.1 misses
+checkout of commit 9b50821 with `make signoff` (both sign-off runs with
+`--record`, `make checks`, `make eco-checks`), `make views`, `make
+eco-views` and the two `--release` runs (`runs/15_release_1_1.rst`):
+release 1.0 gave SIGNOFF PASS again, with the release bars too, and every
+project check passes on both databases. Release 1.1 misses
 one of its own ECO goals: the router moved one net beyond the 176 that the
 logic difference routes again (`signoff/pending`, `runs/14_eco_saturation.rst`),
 so it is not signed off, and `signoff run --release` on it fails on that
@@ -69,7 +73,7 @@ through three delay cells (1.99 ns) that its hold at the fast corner needs
 ### Release 1.1
 
 Figures are from run 15 (`make release` in a clean checkout of commit
-RELEASE_COMMIT), sign-off and `make eco-checks` on the ECO's database, with
+9b50821), sign-off and `make eco-checks` on the ECO's database, with
 the same parasitics, OCV and uncertainties. The ECO changes nothing that the
 clock figures depend on, and they equal release 1.0's.
 
