@@ -39,7 +39,13 @@ Release 1.1::
   OPEN  goals        9 of 10 items passed, 0 s
           fail nets_rerouted: 177 (at most 176) [open: ...]
   SIGNOFF OPEN harq_combiner_saturation (not signed off): 28 passed; open: goals; not applicable: lock, rebuilt, levels, faults, record
-  RELEASE_11_LINE
+
+and with the release bars, where nothing may be open::
+
+  PASS  record       18 of 18 items passed, 0 s
+  FAIL  goals        9 of 10 items passed, 0 s
+          fail nets_rerouted: 177 (at most 176) [open: ...]
+  SIGNOFF FAIL harq_combiner_saturation (not signed off): 29 passed; failed: goals; not applicable: lock, rebuilt, levels, faults
 
 The frozen check found 0 changes in ports, pins, pin order, outline, clock
 tree and placement.  The ECO figures were 48 cells added, 0 removed, 0
