@@ -67,7 +67,7 @@ $(ECO_BUILD)/synth.v: $(ECO_SRC)/applied FORCE
 
 # the ECO on the routed database, up to its detailed routing
 $(eval $(call eco_hashed,eco,$(ECO_START)/final.odb $(ECO_START)/final_slow.spef $(ECO_START)/final_fast.spef \
-	flow/eco_saturation.tcl sdc/func.sdc $(FLOW_COMMON)))
+	flow/eco_saturation.tcl flow/eco_saturation_route.tcl flow/eco_held_def.py sdc/func.sdc $(FLOW_COMMON)))
 
 $(ECO_BUILD)/9_eco.odb: $(ECO_HASHES)/eco.sha
 	$(call eco_stage,eco_saturation)

@@ -441,10 +441,14 @@ proc wire_text {net} {
     lsort $shapes
 }
 set wires {}
+set new_names [lmap net $new_nets {$net getName}]
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND} || [$net getName] in $new_names} continue
     dict set wires [$net getName] [wire_text $net]
 }
+# and as text, from which a moved neighbour is put back
+file mkdir $build/eco_route
+write_def $build/eco_route/before.def
 
 dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} {
@@ -454,20 +458,230 @@ dict for {name net} $reroute {
 global_route -end_incremental -congestion_report_file $build/reports/9_eco_congestion.rpt
 
 # the changed nets are routed incrementally.  The router also rips up and
-# reroutes some neighbours of the new pins; holding every other net fixed left
-# markers at the registers' pins that only a cascade of released nets would
-# clear (run 14), so the neighbours it moves are listed below
+# reroutes some neighbours of the new pins (one in run 14); holding every
+# other net fixed from the start left markers at the registers' pins that only
+# a cascade of released nets would clear (run 14), so the neighbours are put
+# back afterwards instead, below
 route_clean $build/reports/9_eco
 
-# nets whose wires the router changed, beyond the ECO's own
-set changed {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $reroute $name] || ![dict exists $wires $name]} continue
-    if {[dict get $wires $name] ne [wire_text $net]} {
-        lappend changed $name
+# nets whose wires differ from release 1.0's, beyond the ECO's own
+proc changed_nets {} {
+    global block reroute wires
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set name [$net getName]
+        if {[dict exists $reroute $name] || ![dict exists $wires $name]} continue
+        if {[dict get $wires $name] ne [wire_text $net]} {
+            lappend changed $name
+        }
     }
+    return $changed
+}
+
+# the wiring of the named nets, from a DEF that the router or write_def made,
+# in place of their wires in this block
+proc import_routes {def_file names} {
+    global block
+    set tech [ord::get_db_tech]
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    set start [string first "\nNETS " $text]
+    set text [string range $text $start [string first "\nEND NETS" $text $start]]
+    set wanted {}
+    foreach name $names {
+        dict set wanted $name 1
+    }
+    set encoder [odb::new_dbWireEncoder]
+    set imported 0
+    regsub -all {\n\s*- } $text "\x01" text
+    foreach entry [lrange [split $text "\x01"] 1 end] {
+        set name [lindex [split $entry] 0]
+        if {![dict exists $wanted $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "$name of $def_file is not in the block"
+        }
+        set routed [string first "+ ROUTED" $entry]
+        if {$routed < 0} {
+            error "$name has no wiring in $def_file"
+        }
+        set wiring [string range $entry [expr {$routed + 8}] [string last ";" $entry]-1]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        $encoder begin [odb::dbWire_create $net]
+        regsub -all {\s+NEW\s+} $wiring "\x01" wiring
+        foreach path [split $wiring "\x01"] {
+            set tokens [regexp -all -inline {\S+} $path]
+            set layer [$tech findLayer [lindex $tokens 0]]
+            if {$layer eq "NULL"} {
+                error "$name: no layer [lindex $tokens 0] in $def_file"
+            }
+            $encoder newPath $layer ROUTED
+            set x ""
+            set y ""
+            for {set index 1} {$index < [llength $tokens]} {incr index} {
+                set token [lindex $tokens $index]
+                if {$token eq "TAPER"} continue
+                if {$token eq "("} {
+                    set close [lsearch -start $index $tokens ")"]
+                    lassign [lrange $tokens $index+1 $close-1] px py extension
+                    set index $close
+                    if {$px ne "*"} { set x $px }
+                    if {$py ne "*"} { set y $py }
+                    if {![string is integer -strict $x] || ![string is integer -strict $y]} {
+                        error "$name: a point that cannot be read in $def_file: $path"
+                    }
+                    if {$extension eq ""} {
+                        $encoder addPoint $x $y
+                    } else {
+                        $encoder addPoint $x $y $extension
+                    }
+                } elseif {$token eq "RECT"} {
+                    set close [lsearch -start $index $tokens ")"]
+                    lassign [lrange $tokens $index+2 $close-1] dx0 dy0 dx1 dy1
+                    set index $close
+                    $encoder addRect $dx0 $dy0 $dx1 $dy1
+                } elseif {[string index $token 0] eq "+" || $token eq "USE"} {
+                    error "$name: $token in its wiring in $def_file"
+                } else {
+                    set via [$tech findVia $token]
+                    if {$via ne "NULL"} {
+                        $encoder addTechVia $via
+                    } else {
+                        set via [$block findVia $token]
+                        if {$via eq "NULL"} {
+                            error "$name: no via $token for $def_file"
+                        }
+                        $encoder addVia $via
+                    }
+                }
+            }
+        }
+        $encoder end
+        incr imported
+    }
+    if {$imported != [llength $names]} {
+        error "$imported of [llength $names] nets found in $def_file"
+    }
+}
+
+proc wire_boxes {net} {
+    global pathItr path pathShape
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    $pathItr begin $wire
+    while {[$pathItr getNextPath $path]} {
+        while {[$pathItr getNextShape $pathShape]} {
+            set shape [$pathShape cget -shape]
+            lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $boxes
+}
+
+# a special net of fixed rectangles and vias, as the routing session holds it
+proc held_text {net} {
+    global pathItr path pathShape
+    set rects {}
+    set vias {}
+    $pathItr begin [$net getWire]
+    while {[$pathItr getNextPath $path]} {
+        while {[$pathItr getNextShape $pathShape]} {
+            set shape [$pathShape cget -shape]
+            if {[$shape isVia]} {
+                set point [$pathShape cget -point]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend vias "[[$via getBottomLayer] getName] 0 ( [$point getX] [$point getY] ) [$via getName]"
+            } else {
+                lappend rects "+ RECT [[$shape getTechLayer] getName] ( [$shape xMin] [$shape yMin] ) ( [$shape xMax] [$shape yMax] )"
+            }
+        }
+    }
+    set text "- [$net getName]\n  [join $rects "\n  "]"
+    if {[llength $vias]} {
+        append text "\n  + ROUTED [join $vias "\n    NEW "]"
+    }
+    return "$text\n  + USE SIGNAL ;"
+}
+
+# each moved neighbour gets its release 1.0 wiring back.  The ECO's nets with
+# a shape within 1 um of its shapes lose theirs, and are routed again in a
+# session of their own in which every other net is a special net that the
+# router cannot move (run 16).  Only ECO nets are routed there, so a round
+# leaves no other net changed; a second round would mean that it did.
+set changed [changed_nets]
+puts $report "incremental route: [llength $changed] other nets rerouted[expr {[llength $changed] ? ": [join $changed]" : ""}]"
+set eco_names [concat [dict keys $reroute] $new_names]
+set near [dbu $block 1.0]
+set round 0
+while {[llength $changed]} {
+    if {[incr round] > 1} {
+        error "other nets still rerouted after the restore step: $changed"
+    }
+    set session $build/eco_route/restore_$round
+    file mkdir $session
+    import_routes $build/eco_route/before.def $changed
+    set held_boxes {}
+    foreach name $changed {
+        lappend held_boxes {*}[wire_boxes [$block findNet $name]]
+    }
+    set ripped {}
+    foreach name $eco_names {
+        set net [$block findNet $name]
+        set hit 0
+        foreach box [wire_boxes $net] {
+            lassign $box x0 y0 x1 y1
+            foreach held $held_boxes {
+                lassign $held hx0 hy0 hx1 hy1
+                if {$x0 < $hx1 + $near && $x1 > $hx0 - $near && $y0 < $hy1 + $near && $y1 > $hy0 - $near} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} {
+            lappend ripped $name
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts $report "restore round $round: [join $changed] back to release 1.0's wiring, [llength $ripped] ECO nets routed again: [join $ripped]"
+    write_def $session/unrouted.def
+    set channel [open $session/held_nets.def w]
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL" || [$net isSpecial] || [$net getName] in $ripped} continue
+        puts $channel [held_text $net]
+    }
+    close $channel
+    set channel [open $session/routed_nets.txt w]
+    puts $channel [join $ripped \n]
+    close $channel
+    exec python3 -B flow/eco_held_def.py --def $session/unrouted.def --held $session/held_nets.def \
+        --routed $session/routed_nets.txt --output $session/held.def >@ stdout
+    set ::env(FLOW_ROUTE_SESSION) $session
+    if {[catch {exec openroad -no_init -exit flow/eco_saturation_route.tcl > $build/logs/eco_saturation_route_$round.log 2>@1} message]} {
+        error "restore round $round routing session: $message (see $build/logs/eco_saturation_route_$round.log)"
+    }
+    set channel [open $session/drc.rpt]
+    set markers [regexp -all {violation type} [read $channel]]
+    close $channel
+    if {$markers} {
+        error "restore round $round: $markers router markers, see $session/drc.rpt"
+    }
+    import_routes $session/routed.def $ripped
+    if {[check_antennas -report_file $build/reports/9_eco_restore_${round}_antennas.rpt]} {
+        error "restore round $round: antenna violations, see $build/reports/9_eco_restore_${round}_antennas.rpt"
+    }
+    set changed [changed_nets]
 }
 puts $report "[dict size $reroute] D nets and [llength $new_nets] new nets routed, [llength $changed] other nets rerouted"
 flush $report

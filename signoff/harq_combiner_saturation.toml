@@ -53,7 +53,7 @@ reason = "in scan shift the reset synchronizers are bypassed to the raw ports, w
 [frozen]
 start = "build/harq_combiner/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "functional ECO of release 1.1 (symmetric saturation) on the release 1.0 layout, with add-only logic at the merged-word registers; fill is not among the compared cells: 80 fill cells under the new cells are removed and 88 fill the emptied sites"
+reason = "functional ECO of release 1.1 (symmetric saturation) on the release 1.0 layout, with add-only logic at the merged-word registers; fill is not among the compared cells: 76 fill cells under the new cells are removed and 97 fill the emptied sites"
 
 # ECO figures from the logic difference: three cells for each of the 16 bytes
 # of merged word, no cell removed or moved, and the 8 D nets and 3 new nets of
