@@ -174,10 +174,12 @@ Murphi models (``make model``), flow stages or sign-off checks.
      - a site is taken only where no other net's Metal1 or Via1 lies within
        the Metal1 spacing of the footprint (no net had to join the reroute
        set for it), and where each signal pin has a Metal2 track free of
-       other nets' Metal2 and Via2 across its row; the nets that the router
-       moves beyond the changed ones are listed in the ECO's report
-     - ``routing``, ``drc`` and ``nets_rerouted`` of the ECO's sign-off (177
-       against 176, open); the ECO's report (run 14)
+       other nets' Metal2 and Via2 across its row; a net that the router
+       moves beyond the changed ones gets its release 1.0 wiring back, and
+       the ECO nets beside it are routed again with every other net held
+       fixed; the ECO's report lists both steps
+     - ``routing``, ``drc`` and ``nets_rerouted`` of the ECO's sign-off
+       (176 of 176, run 16); the ECO's report (runs 14 and 16)
    * - E4
      - medium
      - synthesis maps each merged-word bit's input cone as one network and

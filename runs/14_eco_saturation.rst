@@ -20,11 +20,11 @@ to 3, a ``nor3`` of that and bits 2 and 1, and an ``a21o`` of bit 7 with the
 registers and their D nets by name, checks that each D net has one load,
 and writes what it connected to ``reports/eco_cells.txt``::
 
-  eco_sat_0_0_or         sg13g2_or4_1     1378.56    468.72  row 121, 2 fill cells removed
-  eco_sat_0_0_nor        sg13g2_nor3_1    1349.28    472.50  row 122, 2 fill cells removed
-  eco_sat_0_0_ao         sg13g2_a21o_1    1354.08    472.50  row 122, 1 fill cells removed
+  eco_sat_0_0_or         sg13g2_or4_1     1378.56    468.72  row 121, 3 fill cells removed
+  eco_sat_0_0_nor        sg13g2_nor3_1    1349.28    472.50  row 122, 1 fill cells removed
+  eco_sat_0_0_ao         sg13g2_a21o_1    1354.08    472.50  row 122, 2 fill cells removed
   g_lane\[0\].u_lane.merged\[0\]$_DFF_P_/D cut from g_lane\[0\].u_lane.sum\[0\] to eco_sat_0_0_bit0
-  48 cells added, 80 fill cells removed, 48 nets added
+  48 cells added, 76 fill cells removed, 48 nets added
 
 Every release 1.0 instance is set FIRM before the first edit.  A cell goes
 on the nearest run of fill sites to the pins it connects, where no other
@@ -34,8 +34,10 @@ Metal2 or Via2 crosses within the row.  Only the fill under the new cells is
 removed, the new cells' slew and capacitance are checked on placement
 estimates before routing (no miss, so nothing is sized or buffered), the
 128 D nets and the 48 new nets are routed incrementally, and the emptied
-sites are filled with 88 fill cells afterwards.  No legalizer or resizer
-runs.
+sites are filled with 97 fill cells afterwards.  No legalizer or resizer
+runs.  (The lines above are from the last development run, as run 15
+repeated them; an earlier development run, quoted here before, removed 80
+fill cells and placed 88.)
 
 Findings
 --------
@@ -69,7 +71,8 @@ The last development run moved one net outside the ECO's own:
 ``_00095_`` (``g_lane[1].u_lane.addend[22]`` D), whose Metal2 jog beside the
 lane 1, byte 0 cells went up to Metal3.  ``nets_rerouted`` is therefore 177
 against 176.  Detailed routing ended with no marker and no antenna
-violation.
+violation.  Run 16 found the cause and puts the net back
+(``runs/16_release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -154,6 +154,15 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1)
+   * - 16
+     - c672179, release 1.0 and 1.1
+     - sign-off, release bars
+     - 0.172
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 616,032 (1.0), 616,613 (1.1)
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -167,4 +176,6 @@ on its routed database that was dropped.  Run 13 is the release run, and
 gave SIGNOFF PASS with the release bars.  Run 14 developed the ECO of
 release 1.1 (the symmetric saturation) on run 13's routed database, in
 ``build/eco/saturation``, and run 15 is the release run of both releases
-from a clean checkout.
+from a clean checkout, with release 1.1 open on one ECO goal.  Run 16 put
+back the net that the ECO's router moved and made the release run of both
+releases again, both signed off with the release bars.

@@ -9,13 +9,12 @@ implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
 
 ![layout](runs/layout.png)
 
-**Status: release 1.0 is signed off; release 1.1 is built and not signed
-off.**
+**Status: release 1.0 and release 1.1 are signed off.**
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
-| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13 | SIGNOFF PASS, also with `--release` |
-| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | 9b50821 | 15 | SIGNOFF OPEN: every check passes except the goal `nets_rerouted` (177 against 176), which is pending |
+| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15 and 16 | SIGNOFF PASS, also with `--release` |
+| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16 | SIGNOFF PASS, also with `--release` |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -27,17 +26,18 @@ locked at release 1.0 (see below).
 Release 1.1 is an ECO on release 1.0's routed database (`make eco-final`,
 `flow/eco_saturation.tcl`): 48 cells added at the lanes' merged-word
 registers, no release 1.0 cell moved or removed, the clock tree, pins and
-outline unchanged. Its RTL and test changes are patches in `eco/saturation/`
-that make applies to a copy. Run 15 rebuilt both releases from a clean
-checkout of commit 9b50821 with `make signoff` (both sign-off runs with
-`--record`, `make checks`, `make eco-checks`), `make views`, `make
-eco-views` and the two `--release` runs (`runs/15_release_1_1.rst`):
-release 1.0 gave SIGNOFF PASS again, with the release bars too, and every
-project check passes on both databases. Release 1.1 misses
-one of its own ECO goals: the router moved one net beyond the 176 that the
-logic difference routes again (`signoff/pending`, `runs/14_eco_saturation.rst`),
-so it is not signed off, and `signoff run --release` on it fails on that
-open item.
+outline unchanged, and no net routed again beyond the 176 of the logic
+difference. Its RTL and test changes are patches in `eco/saturation/`
+that make applies to a copy. Run 16 rebuilt both releases with `make
+release` in a clean checkout of commit c672179 (`runs/16_release_1_1.rst`):
+both sign-off runs with `--record`, `make checks`, `make eco-checks`,
+`make views`, `make eco-views` and `signoff run --release` on both
+configurations. Both releases gave SIGNOFF PASS, with the release bars
+too, and every project check passes on both databases. In run 15 (commit
+9b50821) release 1.1 had been open on one ECO goal, a neighbour net that
+the router moved; the ECO stage now gives such a net its release 1.0
+wiring back and routes the ECO nets beside it again with every other net
+held fixed.
 
 ## Targets and results
 
@@ -72,8 +72,8 @@ through three delay cells (1.99 ns) that its hold at the fast corner needs
 
 ### Release 1.1
 
-Figures are from run 15 (`make release` in a clean checkout of commit
-9b50821), sign-off and `make eco-checks` on the ECO's database, with
+Figures are from run 16 (`make release` in a clean checkout of commit
+c672179), sign-off and `make eco-checks` on the ECO's database, with
 the same parasitics, OCV and uncertainties. The ECO changes nothing that the
 clock figures depend on, and they equal release 1.0's.
 
@@ -85,7 +85,7 @@ clock figures depend on, and they equal release 1.0's.
 | skew, insertion, offsets | 0.6 ns, 2.7 ns, 150 ps | 0.316 ns, 1.999 ns, 78 ps | 0.316 ns, 1.999 ns, 78 ps |
 | hold buffers | < 8% of cell area | 0.98% | 0.98% (6,042 of 616,613 um2) |
 | cells added, removed, moved | 48, 0, 0 (logic difference) | | 48, 0, 0 |
-| nets rerouted | 176 (logic difference) | | 177 (open) |
+| nets rerouted | 176 (logic difference) | | 176 |
 | equivalence with the patched RTL's synthesis, RTL check | proved | | pass, pass |
 | bench (12 runs), coverage, mutants | all pass, 90%, 85% / 70% | | 12 of 12, 100% lines and 99.2% branches, 29 of 30 and 19 of 20 |
 | DRC, LVS, antennas | clean | clean | clean |
@@ -105,9 +105,9 @@ figures, scan (ten chains, 5,250 flops, shift-simulated), the clock tree
 with its skew schedule inside the design limits, every `signoff` check, the
 project's checks, the hand-off views and the integration notes (release
 1.0). For release 1.1: the RTL, bench and model patches, the ECO stage, its
-sign-off configuration with the frozen table, every `signoff` check but the
-goal `nets_rerouted`, the project's checks on its database, its hand-off
-views and the design review rows E2 to E4.
+sign-off configuration with the frozen table and the ECO goals, every
+`signoff` check with and without the release bars, the project's checks on
+its database, its hand-off views and the design review rows E2 to E4.
 
 Open and weak (release 1.0, and 1.1 where the same):
 - Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
@@ -128,12 +128,11 @@ Open and weak (release 1.0, and 1.1 where the same):
   lock to read and is not applicable; it passes in the project's tree.
 
 Release 1.1, open and weak:
-- `nets_rerouted` is 177 against the goal of 176 from the logic difference
-  (128 D nets and 48 new nets): the incremental detailed route moves one
-  other net, `_00095_`, beside the lane 1, byte 0 cells. Holding every other
-  net fixed crashed the router or left markers at release 1.0 register pins
-  (run 14). It stands in `signoff/pending`, so release 1.1 is not signed
-  off.
+- The ECO's ordinary incremental route still moves one other net
+  (`_00095_`, beside the lane 1, byte 0 cells); the restore step puts it
+  back. The step allows one round and stops the stage if a net is still
+  moved, if its routing session leaves a marker or if an antenna check
+  fails; a larger change could need more than one round.
 - The forwarding-distance checks of the 1.1 `saturate` run rely on the
   controller combining the held subpackets back to back; the bench does not
   check the distances itself (they were confirmed once in a scratch copy).
