@@ -51,7 +51,14 @@ in run 15.  For each net that moved, it now:
   and compares again.
 
 A marker left by the session, an antenna violation, or a net still moved
-after one round stops the stage.  Holding every other net fixed from the
+after one round stops the stage.  The last of these was seen to fail once:
+a scratch copy of the stage that leaves out the put-back (the import of the
+old wiring) stopped with::
+
+  Error: eco_neg.tcl, 685 other nets still rerouted after the restore step: _00095_
+
+The marker and antenna stops were not seen to fail, since no run gave them
+a marker or a violation.  Holding every other net fixed from the
 start had left markers at release 1.0 register pins (run 14), since every
 D net was then routed from nothing beside fixed neighbours; here only the
 two nets beside the restored jog are routed so, after the ordinary

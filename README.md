@@ -138,9 +138,10 @@ Release 1.1, open and weak:
   check the distances itself (they were confirmed once in a scratch copy).
 - A clamp checked beside a later hit on the same word is weak against a
   wrong clamp at -128, because the next hit clamps the whole word again.
-- CI now runs the 1.1 function checks and builds the 1.1 bench with
-  Verilator; two dry runs of `.ci/run` on a clean clone took 21.5 and 20.7
-  minutes beside other runs, against an aim of 20.
+- CI runs the 1.1 function checks and builds the 1.1 bench with
+  Verilator; dry runs of `.ci/run` on a clean clone took 21.5 and 20.7
+  minutes (commits 9b50821 and 24ae8b7) and 19.1 minutes (commit 25c9900),
+  each beside other runs, against an aim of 20.
 
 RTL freeze: the RTL is frozen at the commit that first carries this line,
 and locked at release 1.0. Release 1.1's RTL change is a patch in
