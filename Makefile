@@ -17,6 +17,7 @@ all: test
 
 -include flow/flow.mk
 -include flow/eco_saturation.mk
+-include flow/grade_122m88.mk
 -include eco/saturation/bench.mk
 -include tb/bench.mk
 -include model/model.mk

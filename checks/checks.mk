@@ -12,13 +12,18 @@ CHECK_CHAINS ?= $(CHECKS_DESIGN)/scan_chains.txt
 CHECK_SCAN_ODB ?= $(or $(firstword $(wildcard $(addprefix $(CHECKS_DESIGN)/,final.odb 6_cts.odb 5_scan.odb))),$(CHECK_ODB))
 CHECK_FLOOR_BUILD ?= $(CHECKS_DESIGN)
 CHECK_SDC ?= $(wildcard sdc/*.sdc)
+# a speed grade's functional constraints, skew schedule and settings, which
+# the clock arrivals are measured with (flow/grade_122m88.mk)
+CHECK_FUNC_SDC ?= sdc/func.sdc
+CHECK_SCHEDULE ?= flow/skew_schedule.csv
+CHECK_GRADE_SETTINGS ?=
 CHECK_TIMEOUT ?= 1800
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # the specification's limits
 CHECK_SKEW_NS := 0.6
 CHECK_INSERTION_NS := 2.7
-CHECK_CORE_MEAN_NS := 2.2
+CHECK_CORE_MEAN_NS ?= 2.2
 CHECK_OFFSET_NS := 0.150
 CHECK_HOLD_SHARE := 0.08
 
@@ -56,9 +61,10 @@ endef
 
 # clock arrivals, once for each database and corner
 CHECKS_ODB_READABLE := { test -r $(CHECK_ODB) || { echo "cannot read $(CHECK_ODB)"; false; }; }
-$(CHECKS_OUT)/arrivals/%.tsv: $(CHECK_ODB) checks/clock_arrival.tcl sdc/func.sdc flow/settings.tcl flow/skew_schedule.csv
+$(CHECKS_OUT)/arrivals/%.tsv: $(CHECK_ODB) checks/clock_arrival.tcl $(CHECK_FUNC_SDC) flow/settings.tcl $(CHECK_SCHEDULE) \
+		$(CHECK_GRADE_SETTINGS)
 	@mkdir -p $(@D)
-	@CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_ODB=$(CHECK_ODB) CHECK_ARRIVALS=$@ \
+	@FLOW_FUNC_SDC=$(CHECK_FUNC_SDC) FLOW_SCHEDULE=$(CHECK_SCHEDULE) FLOW_GRADE_SETTINGS=$(CHECK_GRADE_SETTINGS) CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_ODB=$(CHECK_ODB) CHECK_ARRIVALS=$@ \
 		$(CHECKS_OPENROAD) checks/clock_arrival.tcl > $(basename $@).log 2>&1 \
 		|| { grep '^Error' $(basename $@).log || tail -n 5 $(basename $@).log; exit 1; }
 
@@ -74,7 +80,6 @@ insertion:
 		$(CHECKS_ARRIVALS))
 
 # each row's error against the design margin is only reported
-CHECK_SCHEDULE ?= flow/skew_schedule.csv
 CHECK_OFFSET_MARGIN_NS := 0.100
 offsets:
 	$(call check_run,offsets,offsets,$(CHECKS_ODB_READABLE) \
@@ -90,7 +95,7 @@ hold_area:
 # verdict on that is taken here
 utilization:
 	@mkdir -p $(CHECKS_OUT)
-	@FLOW_BUILD=$(CHECK_FLOOR_BUILD) $(CHECKS_OPENROAD) flow/check_floor.tcl > $(CHECKS_OUT)/utilization.log 2>&1; \
+	@FLOW_BUILD=$(CHECK_FLOOR_BUILD) FLOW_GRADE_SETTINGS=$(CHECK_GRADE_SETTINGS) $(CHECKS_OPENROAD) flow/check_floor.tcl > $(CHECKS_OUT)/utilization.log 2>&1; \
 	figure=$$(sed -n 's/^ *starting utilization //p' $(CHECKS_OUT)/utilization.log | head -n 1); \
 	if grep -q '^PASS  utilization$$' $(CHECKS_OUT)/utilization.log && [ -n "$$figure" ]; then \
 		echo "PASS utilization: starting $$figure"; \

@@ -13,7 +13,7 @@ foreach file $liberty($corner) {
     read_liberty $file
 }
 set ::clock_tree_built 1
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 set block [ord::get_db_block]
 
 # parasitics

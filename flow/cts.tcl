@@ -5,7 +5,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 read_db $build/5_scan.odb
 read_corners
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 set_wire_model
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -61,9 +61,11 @@ dict for {branch sinks} $branch_sinks {
 
 # tree
 # the tree builder's dummy loads have no physical cell in this kit (CTS-0118)
+# the leaves' buffer is the tree's unless a setting names its own
+set sink_buffer_args [expr {[llength $cts_sink_buffer] ? [list -sink_clustering_buffer $cts_sink_buffer] : {}}]
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -sink_clustering_max_diameter $cts_cluster_diameter {*}$sink_buffer_args \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
 
 # each clock port drives its trunk through a buffer beside the pin, and not
@@ -306,7 +308,7 @@ detailed_placement
 
 # repair against the built tree
 set ::clock_tree_built 1
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 estimate_parasitics -placement
 report_timing_summary $build/reports/6_cts_before
 

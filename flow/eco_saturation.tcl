@@ -13,7 +13,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $start/final_$corner.spef
 }
 set ::clock_tree_built 1
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set report [open $build/reports/eco_cells.txt w]
 

@@ -11,7 +11,7 @@ foreach file $liberty(slow) {
 }
 read_verilog $build/synth.v
 link_design $design
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 
 # abc buffers
 remove_buffers

@@ -11,9 +11,17 @@ FLOW_INCLUDES := $(call flow_design_field,inc)
 FLOW_THREADS := $(THREADS)
 export FLOW_BUILD FLOW_THREADS FLOW_TOP FLOW_RTL FLOW_INCLUDES
 
+# a speed grade gives its constraints of both modes, skew schedule and
+# settings file (flow/grade_122m88.mk); without them the flow builds the release
+FLOW_FUNC_SDC ?= sdc/func.sdc
+FLOW_SHIFT_SDC ?= sdc/shift.sdc
+FLOW_SCHEDULE ?= flow/skew_schedule.csv
+FLOW_GRADE_SETTINGS ?=
+export FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_SCHEDULE FLOW_GRADE_SETTINGS
+
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HASHES := $(FLOW_BUILD)/hashes
-FLOW_COMMON := flow/settings.tcl flow/util.tcl flow/skew_schedule.csv
+FLOW_COMMON := flow/settings.tcl flow/util.tcl $(FLOW_SCHEDULE) $(FLOW_GRADE_SETTINGS)
 FLOW_OPENROAD := openroad -no_init -exit
 
 .PHONY: flow synth floorplan place timing scan cts groute route eco final views clocking-table image check-floor FORCE
@@ -43,21 +51,21 @@ $(FLOW_HASHES)/$(1).sha: $(2) FORCE | $(FLOW_HASHES) $(FLOW_LOGS) $(FLOW_BUILD)/
 endef
 
 $(eval $(call flow_hashed,synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_COMMON) $(FLOW_SLOW_LIBS)))
-$(eval $(call flow_hashed,floorplan,$(FLOW_BUILD)/synth.v flow/floorplan.tcl sdc/func.sdc $(FLOW_COMMON) $(FLOW_LEFS) $(FLOW_SLOW_LIBS)))
-$(eval $(call flow_hashed,macros,$(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl sdc/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_hashed,floorplan,$(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) $(FLOW_LEFS) $(FLOW_SLOW_LIBS)))
+$(eval $(call flow_hashed,macros,$(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,pdn,$(FLOW_BUILD)/2_macros.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call flow_hashed,place,$(FLOW_BUILD)/3_pdn.odb flow/place.tcl sdc/func.sdc $(FLOW_COMMON) $(FLOW_FAST_LIBS)))
-$(eval $(call flow_hashed,timing,$(FLOW_BUILD)/4_place.odb flow/timing.tcl sdc/func.sdc $(FLOW_COMMON)))
-$(eval $(call flow_hashed,scan,$(FLOW_BUILD)/4_place.odb flow/scan.tcl sdc/func.sdc $(FLOW_COMMON)))
-$(eval $(call flow_hashed,cts,$(FLOW_BUILD)/5_scan.odb flow/cts.tcl sdc/func.sdc $(FLOW_COMMON)))
-$(eval $(call flow_hashed,groute,$(FLOW_BUILD)/6_cts.odb flow/groute.tcl sdc/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_hashed,place,$(FLOW_BUILD)/3_pdn.odb flow/place.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) $(FLOW_FAST_LIBS)))
+$(eval $(call flow_hashed,timing,$(FLOW_BUILD)/4_place.odb flow/timing.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
+$(eval $(call flow_hashed,scan,$(FLOW_BUILD)/4_place.odb flow/scan.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
+$(eval $(call flow_hashed,cts,$(FLOW_BUILD)/5_scan.odb flow/cts.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
+$(eval $(call flow_hashed,groute,$(FLOW_BUILD)/6_cts.odb flow/groute.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,route,$(FLOW_BUILD)/7_groute.odb flow/route.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,extract_route,$(FLOW_BUILD)/8_route.odb flow/extract.tcl $(FLOW_COMMON)))
-$(eval $(call flow_hashed,eco,$(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl sdc/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_hashed,eco,$(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,final,$(FLOW_BUILD)/9_eco.odb flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,gds,$(FLOW_BUILD)/final.def flow/gds.py $(FLOW_LEFS) $(FLOW_GDS)))
 $(eval $(call flow_hashed,extract_final,$(FLOW_BUILD)/final.odb flow/extract.tcl $(FLOW_COMMON)))
-$(eval $(call flow_hashed,report,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef flow/report.tcl sdc/func.sdc $(FLOW_COMMON)))
+$(eval $(call flow_hashed,report,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef flow/report.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,image,$(FLOW_BUILD)/4_place.odb flow/image.tcl))
 $(eval $(call flow_hashed,final_image,$(FLOW_BUILD)/final.odb flow/image.tcl))
 
@@ -163,7 +171,7 @@ $(FLOW_VIEWS)/$(FLOW_TOP).lef: $(FLOW_HASHES)/abstract.sha | $(FLOW_VIEWS)
 
 # standalone constraints, and their reading in a clean OpenSTA session
 $(foreach mode,func shift,$(eval $(call flow_hashed,sdc_$(mode),$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef \
-	$(FLOW_BUILD)/final_fast.spef flow/standalone_sdc.tcl sdc/$(mode).sdc $(FLOW_COMMON))))
+	$(FLOW_BUILD)/final_fast.spef flow/standalone_sdc.tcl $(if $(filter func,$(mode)),$(FLOW_FUNC_SDC),$(FLOW_SHIFT_SDC)) $(FLOW_COMMON))))
 $(foreach mode,func shift,$(eval $(call flow_hashed,sdc_check_$(mode),$(FLOW_VIEWS)/$(mode).sdc \
 	$(FLOW_VIEWS)/$(mode)_sdc_figures.txt $(FLOW_VIEWS)/$(FLOW_TOP).v $(FLOW_VIEWS)/$(FLOW_TOP)_slow.spef \
 	$(FLOW_VIEWS)/$(FLOW_TOP)_fast.spef flow/check_sdc.tcl $(FLOW_COMMON))))
@@ -199,21 +207,21 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_scan_chains.txt: $(FLOW_HASHES)/scan_list.sha
 # skew schedule as built, for the hand-off and for the table of the clocking
 # document, which make clocking-table FLOW_RUN='run NN' rewrites
 $(eval $(call flow_hashed,schedule_timing,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef \
-	$(FLOW_BUILD)/final_fast.spef flow/schedule_timing.tcl flow/skew_schedule.csv sdc/func.sdc $(FLOW_COMMON)))
-$(eval $(call flow_hashed,schedule_table,$(FLOW_BUILD)/reports/final_schedule.tsv flow/skew_schedule.csv \
+	$(FLOW_BUILD)/final_fast.spef flow/schedule_timing.tcl $(FLOW_SCHEDULE) $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
+$(eval $(call flow_hashed,schedule_table,$(FLOW_BUILD)/reports/final_schedule.tsv $(FLOW_SCHEDULE) \
 	flow/schedule_table.py))
 
 $(FLOW_BUILD)/reports/final_schedule.tsv: $(FLOW_HASHES)/schedule_timing.sha
 	export FLOW_SCHEDULE_TIMING=$@; $(call flow_stage,schedule_timing)
 
 $(FLOW_VIEWS)/$(FLOW_TOP)_skew_schedule.csv: $(FLOW_HASHES)/schedule_table.sha | $(FLOW_VIEWS)
-	python3 -B flow/schedule_table.py --schedule flow/skew_schedule.csv --timing $(FLOW_BUILD)/reports/final_schedule.tsv \
+	python3 -B flow/schedule_table.py --schedule $(FLOW_SCHEDULE) --timing $(FLOW_BUILD)/reports/final_schedule.tsv \
 		--csv $@.new
 	mv $@.new $@
 
 clocking-table: $(FLOW_BUILD)/reports/final_schedule.tsv
 	@test -n "$(FLOW_RUN)" || { echo "FLOW_RUN must name the run of the layout, such as FLOW_RUN='run 09'"; exit 1; }
-	python3 -B flow/schedule_table.py --schedule flow/skew_schedule.csv --timing $< --run "$(FLOW_RUN)" \
+	python3 -B flow/schedule_table.py --schedule $(FLOW_SCHEDULE) --timing $< --run "$(FLOW_RUN)" \
 		--doc doc/clocking.rst
 
 check-floor: $(FLOW_BUILD)/4_place.odb | $(FLOW_LOGS)

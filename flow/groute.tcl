@@ -9,7 +9,7 @@ set_wire_model
 set block [ord::get_db_block]
 set_dont_use $place_dont_use
 set ::clock_tree_built 1
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock [join $clock_layers -]
 foreach {layer adjustment} $layer_adjustment {
@@ -26,7 +26,7 @@ proc route_globally {} {
 route_globally
 
 # the reference registers are picked again with routed estimates
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 report_timing_summary $build/reports/7_groute_before
 
 # detours around the macros show on the clock nets once routed, and the

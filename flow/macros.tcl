@@ -7,7 +7,7 @@ read_db $build/1_floorplan.odb
 foreach file $liberty(slow) {
     read_liberty $file
 }
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 set block [ord::get_db_block]
 set macros [macro_instances $block]
 if {[llength $macros] != [dict size $macro_plan]} {

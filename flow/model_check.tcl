@@ -45,8 +45,9 @@ if {$side eq "flat"} {
 # edge at the block's pin, and no derates, as the model is written; the
 # model's insertion delay is its clock-tree arcs, which count only for a
 # propagated clock
-create_clock -name clk_core -period 8.70 [get_ports clk_core]
-create_clock -name clk_cfg -period 17.40 -waveform {0 8.70} [get_ports clk_cfg]
+set core_period [expr {$clock_period_ps / 1000.0}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg -period [expr {2 * $core_period}] -waveform [list 0 $core_period] [get_ports clk_cfg]
 create_clock -name clk_dmd -period 12.715 [get_ports clk_dmd]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]

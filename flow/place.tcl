@@ -5,7 +5,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 read_db $build/3_pdn.odb
 read_corners
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 set_wire_model
 set block [ord::get_db_block]
 set_dont_use $place_dont_use

@@ -1,5 +1,17 @@
 set design harq_combiner
 
+# a speed grade's makefile names its functional constraints, skew schedule
+# and settings file in the environment; without them the flow is the
+# release's
+set func_sdc sdc/func.sdc
+if {[info exists ::env(FLOW_FUNC_SDC)] && $::env(FLOW_FUNC_SDC) ne ""} {
+    set func_sdc $::env(FLOW_FUNC_SDC)
+}
+set shift_sdc sdc/shift.sdc
+if {[info exists ::env(FLOW_SHIFT_SDC)] && $::env(FLOW_SHIFT_SDC) ne ""} {
+    set shift_sdc $::env(FLOW_SHIFT_SDC)
+}
+
 # kit views
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macro_master RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -135,6 +147,8 @@ set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 200
+# buffer of the leaf clusters; empty for the tree's own
+set cts_sink_buffer {}
 # slowest clock edge at a sink, taken at the slow corner to keep the typical
 # one under 150 ps
 set cts_sink_slew 0.15
@@ -157,6 +171,9 @@ set balance_tolerance 0.04
 # others are only measured, and the rows of one branch become one group so
 # that they share a buffer.
 set skew_schedule_file [file join [file dirname [info script]] skew_schedule.csv]
+if {[info exists ::env(FLOW_SCHEDULE)] && $::env(FLOW_SCHEDULE) ne ""} {
+    set skew_schedule_file $::env(FLOW_SCHEDULE)
+}
 set skew_rows {}
 set skew_paths {}
 set skew_schedule {}
@@ -236,3 +253,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # extraction
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rc_scale {slow 1.12 fast 0.88}
+
+# a speed grade's own settings, read last so that they replace the release's
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+    source $::env(FLOW_GRADE_SETTINGS)
+}

@@ -5,7 +5,7 @@ set_thread_count $::env(FLOW_THREADS)
 
 read_db $build/4_place.odb
 read_corners
-read_checked_sdc sdc/func.sdc
+read_checked_sdc $func_sdc
 set_wire_model
 estimate_parasitics -placement
 

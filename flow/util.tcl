@@ -454,12 +454,12 @@ proc route_clean {prefix} {
 # routed timing from a stage's extracted parasitics, which are read before the
 # constraints so that the reference registers are picked with them
 proc read_extracted {stage} {
-    global build
+    global build func_sdc
     foreach corner {slow fast} {
         read_spef -corner $corner $build/${stage}_$corner.spef
     }
     set ::clock_tree_built 1
-    read_checked_sdc sdc/func.sdc
+    read_checked_sdc $func_sdc
 }
 
 # the macros that a cell drives, through any repair buffers
