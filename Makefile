@@ -4,10 +4,11 @@ DESIGN := harq_combiner
 CONFIG := signoff/$(DESIGN).toml
 # release 1.1, the saturation ECO on the release 1.0 layout
 ECO_CONFIG := signoff/$(DESIGN)_saturation.toml
+# release 1.2, the 122.88 MHz grade (flow/grade_122m88.mk)
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
-# each of two sign-off runs side by side
-SIGNOFF_PAIR_JOBS ?= 7
+# each of three sign-off runs side by side
+SIGNOFF_TRIO_JOBS ?= 5
 # a whole run writes its row to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
@@ -25,7 +26,8 @@ all: test
 -include proofs/proofs.mk
 
 # landing checks
-test: test-function test-function-eco eco-bench-release-1.0 proofs test-flow test-early check-floor
+test: test-function test-function-eco test-function-grade eco-bench-release-1.0 proofs test-flow test-early \
+	check-floor grade-check-floor
 
 test-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -39,21 +41,25 @@ test-flow: place
 test-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/$(DESIGN)/4_place.odb
 
-# both releases from a clean checkout, the sign-off command on each and the
-# project's checks on both databases; the two sign-off runs share the
-# machine, the second a minute later so that their writes of the record do
-# not meet, and each exit status waits beside its report until the checks
-# have run
-signoff: final eco-final eco-synth
-	{ signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff_full.log 2>&1; \
+# the three releases from a clean checkout, the sign-off command on each and
+# the project's checks on each database; the sign-off runs share the
+# machine, each a minute after the one before so that their writes of the
+# record do not meet, and each exit status waits beside its report until the
+# checks have run
+signoff: final eco-final eco-synth grade-final
+	{ signoff run $(CONFIG) -j $(SIGNOFF_TRIO_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff_full.log 2>&1; \
 		echo $$? > build/signoff_full.exit; } & \
-	{ sleep 60; signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/saturation \
+	{ sleep 60; signoff run $(ECO_CONFIG) -j $(SIGNOFF_TRIO_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/saturation \
 		> build/signoff_saturation.log 2>&1; echo $$? > build/signoff_saturation.exit; } & \
-	wait; tail -n 3 build/signoff_full.log build/signoff_saturation.log
+	{ sleep 120; signoff run $(GRADE_CONFIG) -j $(SIGNOFF_TRIO_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/grade \
+		> build/signoff_grade.log 2>&1; echo $$? > build/signoff_grade.exit; } & \
+	wait; tail -n 3 build/signoff_full.log build/signoff_saturation.log build/signoff_grade.log
 	$(MAKE) checks; echo $$? > build/checks_full.exit
 	$(MAKE) eco-checks; echo $$? > build/checks_saturation.exit
+	$(MAKE) grade-checks; echo $$? > build/checks_grade.exit
 	exit $$(( $$(cat build/signoff_full.exit) + $$(cat build/signoff_saturation.exit) \
-		+ $$(cat build/checks_full.exit) + $$(cat build/checks_saturation.exit) ))
+		+ $$(cat build/signoff_grade.exit) + $$(cat build/checks_full.exit) \
+		+ $$(cat build/checks_saturation.exit) + $$(cat build/checks_grade.exit) ))
 
 # the project's checks on the ECO's database; the floorplan, the scan chains
 # and the placement reference before hold repair are release 1.0's
@@ -63,13 +69,16 @@ eco-checks:
 
 # the release bars compare the figures with the record, which the command
 # will not write in the same run
-release: signoff views eco-views
-	{ signoff run $(CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/release > build/release_full.log 2>&1; \
+release: signoff views eco-views grade-views
+	{ signoff run $(CONFIG) -j $(SIGNOFF_TRIO_JOBS) --release --out build/signoff/release > build/release_full.log 2>&1; \
 		echo $$? > build/release_full.exit; } & \
-	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_PAIR_JOBS) --release --out build/signoff/saturation_release \
+	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_TRIO_JOBS) --release --out build/signoff/saturation_release \
 		> build/release_saturation.log 2>&1; echo $$? > build/release_saturation.exit; } & \
-	wait; tail -n 3 build/release_full.log build/release_saturation.log
-	exit $$(( $$(cat build/release_full.exit) + $$(cat build/release_saturation.exit) ))
+	{ signoff run $(GRADE_CONFIG) -j $(SIGNOFF_TRIO_JOBS) --release --out build/signoff/grade_release \
+		> build/release_grade.log 2>&1; echo $$? > build/release_grade.exit; } & \
+	wait; tail -n 3 build/release_full.log build/release_saturation.log build/release_grade.log
+	exit $$(( $$(cat build/release_full.exit) + $$(cat build/release_saturation.exit) \
+		+ $$(cat build/release_grade.exit) ))
 
 clean:
 	rm -rf build/*

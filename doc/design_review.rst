@@ -9,7 +9,10 @@ specification and the design plan.  The plan of release 1.1, the symmetric
 saturation made as a functional ECO on the release 1.0 layout, had a review of
 its own (E1 to E4).  E1, that the ECO's sign-off configuration would fail the
 lock check by including the locked limits under another name, was tried and is
-not a fault.  Runs named in the last column are bench runs (``+test=NAME``),
+not a fault.  The plan's section on release 1.2, the 122.88 MHz grade, was
+reviewed once from the requirements, the plan and the grade's limits, with its
+budgets recomputed at both corners and in both modes; its two findings (G1,
+G2) changed the plan before the grade's work began.  Runs named in the last column are bench runs (``+test=NAME``),
 Murphi models (``make model``), flow stages or sign-off checks.
 
 .. list-table::
@@ -190,3 +193,32 @@ Murphi models (``make model``), flow stages or sign-off checks.
        with 16 D nets cut and no cell removed
      - ``equiv`` and ``rtl`` of the ECO's sign-off against the patched RTL;
        ``cells_added`` and ``cells_removed`` goals
+   * - G1
+     - high
+     - the 122.88 MHz grade moves the east output registers earlier at the
+       fast corner to shorten the ``dec_ready`` hold delay; in scan shift the
+       ``dec_*`` outputs are timed from the mean arrival, and their hold at
+       the fast corner (release 1.0's worst hold, +24 ps) then fails on all
+       42 outputs
+     - the east group keeps its offset of -0.30 / -0.15 ns; the grade's clock
+       tree lowers the absolute insertion of the whole ``clk_core`` tree
+       instead (larger buffers above the leaves, ``flow/grade_122m88.tcl``),
+       with ``clk_cfg`` and ``clk_dmd`` balanced to it; the output registers
+       stay where the placer puts them, since placing them beside their pins
+       shortens the output wire that the shift hold needs (run 17)
+     - sign-off timing of the grade: output hold in shift at the fast corner,
+       ``dec_*`` output setup and ``dec_ready`` setup and hold in func; the
+       project's insertion and offset checks on the grade's database
+       (``make grade-checks``)
+   * - G2
+     - medium
+     - the grade keeps release 1.0's outline, so a netlist synthesized at
+       8.138 ns that is 7% larger in cell area starts at about 53.0%,
+       outside the floorplan check's 52% plus or minus 0.5 points
+     - the 52% target and its tolerance stay; synthesis is timing-driven
+       only where placed paths need it, and a larger netlist would be a
+       listed miss; the release's synthesis at 8.138 ns gives release 1.1's
+       netlist unchanged (run 17), so the growth is 0%
+     - the floorplan check on the grade's placed database in CI
+       (``make grade-check-floor``, in ``make test``); the cell area in the
+       grade's run records

@@ -222,7 +222,7 @@ $(FLOW_VIEWS)/$(FLOW_TOP)_skew_schedule.csv: $(FLOW_HASHES)/schedule_table.sha |
 clocking-table: $(FLOW_BUILD)/reports/final_schedule.tsv
 	@test -n "$(FLOW_RUN)" || { echo "FLOW_RUN must name the run of the layout, such as FLOW_RUN='run 09'"; exit 1; }
 	python3 -B flow/schedule_table.py --schedule $(FLOW_SCHEDULE) --timing $< --run "$(FLOW_RUN)" \
-		--doc doc/clocking.rst
+		--doc doc/clocking.rst $(if $(FLOW_TABLE),--table $(FLOW_TABLE))
 
 check-floor: $(FLOW_BUILD)/4_place.odb | $(FLOW_LOGS)
 	set -o pipefail; $(FLOW_OPENROAD) flow/check_floor.tcl 2>&1 | tee $(FLOW_LOGS)/check_floor.log
@@ -230,7 +230,8 @@ check-floor: $(FLOW_BUILD)/4_place.odb | $(FLOW_LOGS)
 FORCE:
 
 # the small picture of the final layout that the README shows
+FLOW_README_IMAGE ?= runs/layout.png
 readme-image: $(FLOW_BUILD)/final.odb
 	export QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$$(mktemp -d) FLOW_STAGE=final FLOW_IMAGE=readme.png FLOW_RESOLUTION=4.0; \
 		$(call flow_stage,image)
-	cp $(FLOW_BUILD)/readme.png runs/layout.png
+	cp $(FLOW_BUILD)/readme.png $(FLOW_README_IMAGE)

@@ -18,24 +18,29 @@ GRADE_BUILD := build/$(DESIGN)_$(GRADE)
 # the grade's functional constraints, skew schedule and settings; the flow
 # reads the release's where these are not given
 GRADE_FLOW := FLOW_DESIGN=$(GRADE_DESIGN) FLOW_BUILD=$(GRADE_BUILD) FLOW_FUNC_SDC=sdc/func_$(GRADE).sdc FLOW_SHIFT_SDC=sdc/shift_$(GRADE).sdc \
-	FLOW_SCHEDULE=flow/skew_schedule_$(GRADE).csv FLOW_GRADE_SETTINGS=flow/grade_$(GRADE).tcl
-
-.PHONY: grade-start-timing $(addprefix grade-,synth floorplan place timing scan cts groute route eco final image views check-floor)
+	FLOW_SCHEDULE=flow/skew_schedule_$(GRADE).csv FLOW_GRADE_SETTINGS=flow/grade_$(GRADE).tcl FLOW_TABLE=$(GRADE) \
+	FLOW_README_IMAGE=runs/layout_$(GRADE).png
 
 # the sign-off command's timing of release 1.1's final database under the
-# grade's configuration, whose files are pointed at that database
+# grade's configuration, whose files are pointed at that database; its
+# verdict is FAIL where that layout misses the grade, and only a stop of the
+# command (status 2 and above) stops the target
 grade-start-timing: eco-final eco-synth
 	mkdir -p build/grade_start
 	sed -e 's|build/$(DESIGN)_$(GRADE)/|$(ECO_BUILD)/|' $(GRADE_CONFIG) > build/grade_start/$(DESIGN)_$(GRADE).toml
 	signoff run build/grade_start/$(DESIGN)_$(GRADE).toml -j $(SIGNOFF_JOBS) --only timing \
-		--out build/signoff/grade_start > build/grade_start/signoff.log 2>&1; tail -n 3 build/grade_start/signoff.log
+		--out build/signoff/grade_start > build/grade_start/signoff.log 2>&1; status=$$?; \
+		tail -n 3 build/grade_start/signoff.log; \
+		[ $$status -le 1 ] || { echo "the sign-off command stopped with status $$status"; exit 1; }
 	python3 -B flow/grade_classes.py build/signoff/grade_start/timing > build/grade_start/classes.txt
 	cat build/grade_start/classes.txt
 
 # the grade's stages are the release's, run in the grade's build folder with
 # its constraints, schedule and settings: make grade-place runs flow.mk's
 # place there, and so on for every target of flow.mk
-GRADE_TARGETS := synth floorplan place timing scan cts groute route eco final image views check-floor
+GRADE_TARGETS := synth floorplan place timing scan cts groute route eco final image views check-floor \
+	clocking-table readme-image
+.PHONY: grade-start-timing grade-checks test-function-grade $(addprefix grade-,$(GRADE_TARGETS))
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: eco-src
 	$(MAKE) --no-print-directory -f flow/flow.mk $(GRADE_FLOW) $*
 

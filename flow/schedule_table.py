@@ -7,8 +7,6 @@ from pathlib import Path
 
 SCHEDULE_COLUMNS = ["row", "instances", "pin", "branch", "slow_ns", "fast_ns", "kind",
                     "setup_from", "setup_to", "hold_from", "hold_to"]
-BEGIN = ".. skew schedule table begin"
-END = ".. skew schedule table end"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--schedule", required=True)
@@ -16,7 +14,11 @@ parser.add_argument("--timing", required=True)
 parser.add_argument("--run", help="the run that built the layout, as the document's table names it")
 parser.add_argument("--csv")
 parser.add_argument("--doc")
+parser.add_argument("--table", default="", help="the name of the document's table, such as a speed grade's")
 arguments = parser.parse_args()
+NAME = f" {arguments.table}" if arguments.table else ""
+BEGIN = f".. skew schedule table{NAME} begin"
+END = f".. skew schedule table{NAME} end"
 
 
 def fail(message):
