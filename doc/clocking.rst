@@ -473,3 +473,64 @@ The hold cells of run 11's final layout:
      - 0.98%
 
 The budget for hold cells is 8% of the standard-cell area.
+
+Release 1.2: the 122.88 MHz grade
+---------------------------------
+
+The grade, ``harq_combiner_122m88``, is laid out anew with the stages above
+and the settings of ``flow/grade_122m88.tcl``; it has a skew schedule file
+of its own, ``flow/skew_schedule_122m88.csv``, whose rows are those of the
+release: the SRAM clock pins at -0.40 / -0.20 ns and the east output
+registers at -0.30 / -0.15 ns from the mean, slow / fast.  The figures in
+this section are from the grade's layout of run 18 in the runs table, with
+the flow's extracted parasitics where not said otherwise.
+
+The east budgets at 8.138 ns need a lower absolute insertion of the whole
+``clk_core`` tree (the plan's section on the grade, and finding G1 of the
+design review).  The grade's tree builder places ``sg13g2_buf_16`` at most
+every 600 um above leaf clusters of ``sg13g2_buf_8``, and the port buffers
+and the splits of overfull nets are ``sg13g2_buf_16`` as well; everything
+else of the tree stage is the release's, including the trunk rule of twice
+the spacing at the default width.  ``clk_cfg`` and ``clk_dmd`` are brought
+to the lower ``clk_core`` mean by their port chains, as in the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 13)
+     - grade (run 18)
+   * - ``clk_core`` mean, slow / fast
+     - 1.798 / 0.768 ns
+     - 1.443 / 0.673 ns
+   * - east output registers, slow / fast
+     - 1.468 / 0.631 ns
+     - 1.104 / 0.525 ns
+   * - east offset from the mean, slow / fast
+     - -0.330 / -0.137 ns
+     - -0.339 / -0.148 ns
+   * - skew outside the schedule, slow
+     - 0.316 ns
+     - 0.317 ns
+   * - latest register, slow
+     - 1.999 ns
+     - 1.570 ns
+   * - worst offset error against the plan
+     - 78 ps
+     - 71 ps
+   * - hold cells, share of the standard-cell area
+     - 370, 0.98%
+     - 395, 1.01%
+
+The planned mean of the grade is 1.50 ns at the slow corner (release 1.0's
+1.798 ns less the 0.30 ns that the plan asks for); the insertion check of
+``make grade-checks`` holds the grade to it.  The trunk was not widened:
+in the release, trunk nets at twice the width came out of the checks'
+extraction without complete parasitics (section "Clock wires"), and the
+larger buffers reached the plan without it.
+
+The table below gives each row of the grade's schedule as built, in the
+same form as the release's.
+
+.. skew schedule table 122m88 begin
+.. skew schedule table 122m88 end

@@ -478,6 +478,24 @@ Each stage stops on what it can judge:
      - a cell has no layout (the SRAM's own empty cells aside), a cell is
        placed nowhere, or a shape lies on TopMetal2
 
+Release 1.2: the 122.88 MHz grade
+---------------------------------
+
+The grade keeps release 1.0's floorplan so that the chip can place either
+grade in the same slot: the same die of 2,295.84 x 1,538.46 um, the same
+macro places and orientations, the same pin gaps and pin layers, and the same
+power grid.  Nothing of it is copied from the release's database; the grade's
+run builds it again from the same settings by the same queries
+(``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pdn.tcl`` with the
+grade's build folder, ``flow/grade_122m88.mk``).  The grade's netlist is
+release 1.1's: the release's synthesis at 8.138 ns gives the same file
+(run 17), so its starting utilization in the fixed core is 52.02% against
+the planned 52%, inside the check's 0.5 points (finding G2 of the design
+review), and 55.72% after placement (run 18, ``make grade-check-floor``).
+The place of each pin inside its gap follows the logic of the grade's
+placement, as in the release; the LEF of the grade's views lists the same
+pins in the same order on the same edges.
+
 ``make check-floor`` reads the placed database and the flow settings and
 fails on any of the following:
 

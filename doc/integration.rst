@@ -26,6 +26,75 @@ built by ``make eco-views`` from the ECO's database, and its timing models
 differ from release 1.0's only by the paths through the new cells, inside
 the block.
 
+Release 1.2: the 122.88 MHz grade
+---------------------------------
+
+Release 1.2, ``harq_combiner_122m88``, is the speed grade of release 1.1's
+function for a chip that clocks its core at 122.88 MHz.  It is a new layout,
+from synthesis onwards, inside release 1.0's outline and with release 1.0's
+pins: every signal pin has the same layer, shape and place as in release
+1.0's database, and the sign-off configuration of the grade holds its
+ports, pins, pin order and outline to release 1.0's final database (its
+``[frozen]`` table).  The chip can therefore place either grade in the same
+slot with the same routing to the pins.  Its hand-off views are built by
+``make grade-views`` into ``build/harq_combiner_122m88/views/``, with the
+same names as release 1.0's.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - releases 1.0 and 1.1
+     - release 1.2
+   * - ``clk_core``
+     - 8.70 ns (115 MHz)
+     - 8.138 ns (122.88 MHz)
+   * - ``clk_cfg``
+     - 17.40 ns, ``clk_core`` divided by two, aligned rising edges
+     - 16.276 ns, ``clk_core`` divided by two, aligned rising edges
+   * - ``clk_dmd``, scan shift
+     - 12.715 ns; 40 ns on every clock
+     - unchanged
+   * - ``clk_core`` mean insertion, slow / fast
+     - 1.798 / 0.768 ns
+     - 1.443 / 0.673 ns (run 18)
+   * - ``desc_*`` budgets (45%)
+     - 3.915 ns
+     - 3.662 ns
+   * - ``s_axi_*`` budgets (50% of ``clk_cfg``)
+     - 8.70 ns
+     - 8.138 ns
+   * - ``dec_*`` budgets (65%, from the clock edge at the pin)
+     - 5.655 ns
+     - 5.290 ns
+   * - scan ports on ``clk_core`` in func (50%)
+     - 4.35 ns
+     - 4.069 ns
+   * - reset bound (``set_max_delay``)
+     - 8.70 ns
+     - 8.138 ns
+   * - power, workload at typical
+     - 71.6 mW
+     - 76.8 mW (run 18)
+   * - static drop estimate
+     - 0.080%
+     - 0.100% (run 18)
+   * - Liberty
+     - ``harq_combiner_slow.lib``, ``harq_combiner_fast.lib``
+     - the grade's own, written from its routed database in one session a
+       corner, with its own insertion delays
+   * - LEF
+     - release 1.0's pins and obstructions
+     - the same pins; obstructions of the grade's own routing
+
+The ``dmd_*`` budgets are unchanged, since ``clk_dmd`` is.  The supply
+straps, their pins on TopMetal1 and the TopMetal2 crossings that the
+section on power asks of the chip are the same as release 1.0's.  The
+standalone constraints of the grade's views (``func.sdc``, ``shift.sdc``) are
+written from ``sdc/func_122m88.sdc`` and ``sdc/shift_122m88.sdc``.
+
 Outline and pins
 ----------------
 

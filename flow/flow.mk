@@ -17,7 +17,9 @@ FLOW_FUNC_SDC ?= sdc/func.sdc
 FLOW_SHIFT_SDC ?= sdc/shift.sdc
 FLOW_SCHEDULE ?= flow/skew_schedule.csv
 FLOW_GRADE_SETTINGS ?=
-export FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_SCHEDULE FLOW_GRADE_SETTINGS
+# a speed grade's pins come from release 1.0's placed database
+FLOW_PIN_SOURCE ?=
+export FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_SCHEDULE FLOW_GRADE_SETTINGS FLOW_PIN_SOURCE
 
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HASHES := $(FLOW_BUILD)/hashes
@@ -54,7 +56,8 @@ $(eval $(call flow_hashed,synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/a
 $(eval $(call flow_hashed,floorplan,$(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) $(FLOW_LEFS) $(FLOW_SLOW_LIBS)))
 $(eval $(call flow_hashed,macros,$(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,pdn,$(FLOW_BUILD)/2_macros.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call flow_hashed,place,$(FLOW_BUILD)/3_pdn.odb flow/place.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) $(FLOW_FAST_LIBS)))
+$(eval $(call flow_hashed,place,$(FLOW_BUILD)/3_pdn.odb flow/place.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) $(FLOW_FAST_LIBS) \
+	$(FLOW_PIN_SOURCE)))
 $(eval $(call flow_hashed,timing,$(FLOW_BUILD)/4_place.odb flow/timing.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,scan,$(FLOW_BUILD)/4_place.odb flow/scan.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,cts,$(FLOW_BUILD)/5_scan.odb flow/cts.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))

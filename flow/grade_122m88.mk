@@ -15,11 +15,12 @@ GRADE := 122m88
 GRADE_DESIGN := design_$(GRADE).json
 GRADE_CONFIG := signoff/$(DESIGN)_$(GRADE).toml
 GRADE_BUILD := build/$(DESIGN)_$(GRADE)
-# the grade's functional constraints, skew schedule and settings; the flow
-# reads the release's where these are not given
+# the grade's constraints, skew schedule, settings and table names, and
+# release 1.0's placed database, whose pins the grade takes; the flow reads
+# the release's where these are not given
 GRADE_FLOW := FLOW_DESIGN=$(GRADE_DESIGN) FLOW_BUILD=$(GRADE_BUILD) FLOW_FUNC_SDC=sdc/func_$(GRADE).sdc FLOW_SHIFT_SDC=sdc/shift_$(GRADE).sdc \
 	FLOW_SCHEDULE=flow/skew_schedule_$(GRADE).csv FLOW_GRADE_SETTINGS=flow/grade_$(GRADE).tcl FLOW_TABLE=$(GRADE) \
-	FLOW_README_IMAGE=runs/layout_$(GRADE).png
+	FLOW_README_IMAGE=runs/layout_$(GRADE).png FLOW_PIN_SOURCE=$(FLOW_BUILD)/4_place.odb
 
 # the sign-off command's timing of release 1.1's final database under the
 # grade's configuration, whose files are pointed at that database; its
@@ -41,7 +42,7 @@ grade-start-timing: eco-final eco-synth
 GRADE_TARGETS := synth floorplan place timing scan cts groute route eco final image views check-floor \
 	clocking-table readme-image
 .PHONY: grade-start-timing grade-checks test-function-grade $(addprefix grade-,$(GRADE_TARGETS))
-$(addprefix grade-,$(GRADE_TARGETS)): grade-%: eco-src
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%: eco-src $(FLOW_BUILD)/4_place.odb
 	$(MAKE) --no-print-directory -f flow/flow.mk $(GRADE_FLOW) $*
 
 # the planned clk_core mean insertion of the grade at the slow corner: release

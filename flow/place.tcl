@@ -95,10 +95,15 @@ foreach tie [list $tie_high $tie_low] {
     }
 }
 
-# pins follow the logic they serve, inside their gaps
-constrain_pins $block
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+# pins follow the logic they serve, inside their gaps; a speed grade takes
+# release 1.0's pins instead
+if {$pin_source eq ""} {
+    constrain_pins $block
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -min_distance $pin_spacing_tracks -min_distance_in_tracks
+} else {
+    puts "[copy_pins $block $pin_source] pins as in $pin_source"
+}
 
 global_placement -density $place_density -timing_driven -routability_driven
 foreach inst $interface {

@@ -98,6 +98,13 @@ set pin_groups {
     south {south_middle south_east} {scan_out*}
 }
 set pin_clearance 10.0
+# a speed grade takes every pin from release 1.0's placed database, which its
+# makefile names, so that the chip can place either grade in the same slot;
+# the release places its pins after the logic that they serve
+set pin_source {}
+if {[info exists ::env(FLOW_PIN_SOURCE)] && $::env(FLOW_PIN_SOURCE) ne ""} {
+    set pin_source $::env(FLOW_PIN_SOURCE)
+}
 # the 106 s_axi_* pins fit their gap only at one track
 set pin_spacing_tracks 1
 set pin_layer_horizontal Metal3

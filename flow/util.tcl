@@ -75,6 +75,48 @@ proc constrain_pins {block} {
     }
 }
 
+# every signal pin of a placed database, on its layer, with its shape, its
+# place and its status, for a design whose ports are the same; a port missing
+# on either side, or one that is not a single shape, stops the stage (the
+# supply pins are the power grid's, which both builds draw alike)
+proc copy_pins {block source} {
+    set tech [[ord::get_db] getTech]
+    set other [odb::dbDatabase_create]
+    odb::read_db $other $source
+    set source_block [[$other getChip] getBlock]
+    set copied 0
+    foreach bterm [$source_block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set target [$block findBTerm $name]
+        if {$target eq "NULL"} {
+            error "port $name of $source is not in the design"
+        }
+        set bpins [$bterm getBPins]
+        if {[llength $bpins] != 1 || [llength [[lindex $bpins 0] getBoxes]] != 1} {
+            error "port $name of $source is not a single shape"
+        }
+        set bpin [lindex $bpins 0]
+        set box [lindex [$bpin getBoxes] 0]
+        set layer [$tech findLayer [[$box getTechLayer] getName]]
+        foreach old [$target getBPins] {
+            odb::dbBPin_destroy $old
+        }
+        set new [odb::dbBPin_create $target]
+        odb::dbBox_create $new $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $new setPlacementStatus [$bpin getPlacementStatus]
+        incr copied
+    }
+    set signals [llength [lmap bterm [$block getBTerms] {
+        expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
+    }]]
+    if {$copied != $signals} {
+        error "$source has $copied signal ports, the design $signals"
+    }
+    odb::dbDatabase_destroy $other
+    return $copied
+}
+
 # the clock port behind a net, through clock gates and buffers
 proc clock_port {net} {
     while {![llength [$net getBTerms]]} {

@@ -50,3 +50,11 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_core_n", "rst_cfg_n", "rst_dmd_n"]
 reason = "in scan shift the reset synchronizers are bypassed to the raw ports, which the tester holds released"
+
+# the grade keeps release 1.0's outline, ports, pins and pin order, so that the
+# chip can place either grade in the same slot; the grade's placement takes
+# every pin from release 1.0's placed database
+[frozen]
+start = "build/harq_combiner/final.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a speed grade of the same block: a new layout inside release 1.0's outline and pins, whose chip slot takes either grade"
