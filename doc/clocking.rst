@@ -524,7 +524,8 @@ to the lower ``clk_core`` mean by their port chains, as in the release.
 
 The planned mean of the grade is 1.50 ns at the slow corner (release 1.0's
 1.798 ns less the 0.30 ns that the plan asks for); the insertion check of
-``make grade-checks`` holds the grade to it.  The trunk was not widened:
+``make grade-checks`` reports the measured mean beside it, as it does the
+release's 2.2 ns, and holds every clock pin to the specification's 2.7 ns.  The trunk was not widened:
 in the release, trunk nets at twice the width came out of the checks'
 extraction without complete parasitics (section "Clock wires"), and the
 larger buffers reached the plan without it.

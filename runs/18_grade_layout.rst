@@ -21,13 +21,13 @@ fixed core is 52.02% (G2: 52% plus or minus 0.5 points).
 Placement and global routing
 ----------------------------
 
-Placement with the grade's constraints, before any change of the tree, gave
-+0.264 ns of setup slack at the slow corner on ideal clocks; the worst
-endpoints were the east output registers' D pins behind ``dec_ready``, and
-no internal path of run 17's failing cones was below +0.3 ns.  Global
-routing after the tree: 0 overflow, setup +0.034 ns at the slow corner
-(``dec_ready`` into ``dec_data[6]``) and hold +0.050 ns at the fast corner,
-in the flow's estimate.
+The first placement of the grade tried the east output registers beside
+their pins (run 17, "What this decided"); it gave +0.264 ns of setup at the
+slow corner on ideal clocks, the worst endpoints being those registers' D
+pins behind ``dec_ready``, and was dropped.  With the release's placement
+script, global routing after the tree of run 18a had 0 overflow, setup
++0.034 ns at the slow corner (``dec_ready`` into ``dec_data[6]``) and hold
++0.050 ns at the fast corner, in the flow's estimate.
 
 Clock tree
 ----------
