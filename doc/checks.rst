@@ -223,6 +223,17 @@ No SDC of the design sets ``set_max_transition -clock_path``, so no clock
 slew measurement is needed beyond ``signoff``'s own.  The clock_slew check
 fails once an SDC sets one, until a measurement is written.
 
+Speed grade
+-----------
+
+``make grade-checks`` runs every check above on the 122.88 MHz grade's
+database (``build/harq_combiner_122m88``), with its constraints
+(``sdc/func_122m88.sdc``), skew schedule (``flow/skew_schedule_122m88.csv``)
+and settings (``flow/grade_122m88.tcl``) passed to the clock-arrival
+sessions and the floorplan check, and the planned ``clk_core`` mean of the
+grade, 1.50 ns at the slow corner, reported beside the measured one.  The
+limits are the specification's, as for the release.
+
 Failure runs
 ------------
 

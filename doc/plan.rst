@@ -300,3 +300,37 @@ Budgets
        512 cycles), the pipeline, the readouts queued ahead of its own (512
        words each at most) and its own readout; with one readout ahead this is
        about 1,600 cycles, against the limit of one slot (191,000 cycles)
+
+Release 1.2: the 122.88 MHz grade
+---------------------------------
+
+The grade lays out release 1.1's function at ``clk_core`` 8.138 ns and
+``clk_cfg`` 16.276 ns, with ``clk_dmd``, scan shift, the port budgets' shares
+and the outline and pins of release 1.0.  Its budgets at 8.138 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+   * - macro read path
+     - 6.62 ns x 1.05 + 0.35 ns setup + 0.244 ns uncertainty = 7.545 ns,
+       leaving 0.59 ns of the period, about 1.0 ns with the -0.40 ns offset
+       (run 17 measured +0.871 ns on release 1.1's layout, run 18a +0.902 ns)
+   * - east outputs
+     - 8.138 x 0.35 - 0.244 = 2.604 ns for the east registers' insertion,
+       clock to output and the output path; the insertion of the whole
+       ``clk_core`` tree is lowered, and the east group's offset stays at
+       -0.30 / -0.15 ns (design review G1)
+   * - ``dec_ready``
+     - setup 2.604 ns plus the capture insertion, less the hold delay, logic
+       and setup; the hold delay follows the capture insertion at the fast
+       corner
+   * - crossing bound
+     - every ``set_max_delay`` at most 8.138 ns
+   * - starting utilization
+     - 52% of release 1.0's core within 0.5 points, which allows about 3.9%
+       more cell area at the start than release 1.0's netlist (G2)
+
+The grade's tree, schedule and results are in the clocking document and
+the run records 17 to 19.

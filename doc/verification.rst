@@ -458,3 +458,19 @@ lock,design,bench,coverage,mutants`` and four jobs) gave these results.
 The survivors are mutants 13 and 104 of release 1.0 (Mutants).  The one
 mutant drawn in the new saturator, number 28, inverts the test for -128 in
 lane 3 and is caught.
+
+Release 1.2 testbench
+---------------------
+
+The 122.88 MHz grade has release 1.1's function, so its bench is release
+1.1's: the patched copy of ``eco/saturation/``, its model and cases,
+unchanged and locked with ``tb/`` and the two patches.  The grade's design
+JSON (``design_122m88.json``) names that copy and gives the grade's clock
+periods, and the sign-off command adds ``+period_ns=8.138`` to each of the
+twelve runs; the bench derives ``clk_cfg`` as twice that period and keeps
+``clk_dmd`` at 12.715 ns.  ``make test-function-grade`` (in ``make test``)
+runs ``lock``, ``design`` and ``bench`` of the grade's configuration: 12 of
+12 runs pass, lane rate 1.000, hand-off 1,933 cycles (the same workload
+takes 1,971 cycles at 8.70 ns).  Coverage, mutants, gate simulation,
+equivalence and the RTL check of the grade run in its full sign-off (run
+19).

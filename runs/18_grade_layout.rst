@@ -177,3 +177,91 @@ stopped on the supply ports, whose pins are the grid's 30 straps each::
 
 The copy takes the signal ports only (274); the supply pins are the power
 grid's, built alike in both.
+
+Run 18b: release 1.0's pins
+---------------------------
+
+The grade's flow again from synthesis, with every signal pin taken from
+release 1.0's placed database (274 pins; the log line ``274 pins as in
+build/harq_combiner/4_place.odb``).  Global routing had 0 overflow and
++0.034 ns of setup; routing 0 markers after four passes; the routed timing
+before the ECO stage was already positive (+0.046 ns setup, +0.017 ns hold
+in the flow's extraction), and the flow's final report gave +0.065 ns setup
+and +0.021 ns hold.
+
+The clock ports now stand where release 1.0's logic put them, and the tree
+came out a little slower and wider than in run 18a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (project's checks, final database)
+     - run 18a
+     - run 18b
+   * - ``clk_core`` mean, slow / fast
+     - 1.443 / 0.673 ns
+     - 1.521 / 0.703 ns
+   * - east output registers, slow / fast
+     - 1.104 / 0.525 ns
+     - 1.145 / 0.543 ns
+   * - skew outside the schedule, slow (design limit 0.45 ns)
+     - 0.317 ns
+     - 0.416 ns
+   * - worst offset error (design limit 100 ps)
+     - 71 ps
+     - 94 ps (east outputs at slow, -0.377 ns against -0.30)
+   * - latest clock pin, slow
+     - 1.570 ns
+     - 1.718 ns
+   * - hold cells
+     - 395, 1.01%
+     - 382, 0.98%
+
+The mean is 0.277 ns below release 1.0's, against the plan's "about
+0.30 ns".  Every project check passes (``make grade-checks``), and the
+sign-off command's timing and frozen checks
+(``--only timing,frozen``) passed::
+
+  PASS  frozen       4 of 4 items passed, 35 s
+  PASS  slack        39 of 39 items passed, 44 s
+  PASS  clocks       22 of 22 items passed, 93 s
+  figures: period_ns=8.138 setup_slack_ns=0.24533 hold_slack_ns=0.02026 ...
+
+East interface of run 18b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0's tree at 8.138 ns (run 17)
+     - run 18b
+   * - ``dec_*`` output setup, func, slow
+     - -0.008 ns
+     - +0.245 ns (``dec_data[7]``)
+   * - ``dec_ready`` setup, func, slow
+     - +0.198 ns
+     - +0.255 ns (``dec_data[17]``)
+   * - ``dec_ready`` hold, func, fast
+     - +0.265 ns
+     - +0.204 ns (``dec_valid``)
+   * - ``dec_*`` output hold, shift, fast
+     - +0.024 ns
+     - +0.020 ns (``dec_tag[0]``)
+   * - ``clk_core`` mean insertion, slow / fast
+     - 1.798 / 0.768 ns
+     - 1.521 / 0.703 ns
+   * - east group insertion, slow / fast
+     - 1.468 / 0.631 ns
+     - 1.145 / 0.543 ns
+   * - ``dec_ready`` delay cells
+     - three ``sg13g2_dlygate4sd3_1``, 1.989 ns at slow
+     - two ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_buf_1``, 1.467 ns at slow
+
+The east total is +0.500 ns (plan +0.44 ns).  The ``dec_ready`` hold at the
+fast corner keeps 0.154 ns more than its 50 ps margin: the tree stage sizes
+the hold cells on its estimate of the tree, and routing then lowered the
+capture registers' fast insertion.  No stage trims them after routing; the
+setup that this costs is inside the +0.255 ns above.  The shift-mode output
+hold of ``dec_tag[0]`` (+0.020 ns) is the block's least hold margin.
+
+Run 18b's database is the one that run 19 rebuilt from a clean checkout.

@@ -163,6 +163,33 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1)
+   * - 17
+     - e124807, release 1.1's layout at 8.138 ns
+     - sign-off timing
+     - -0.190
+     - -2.203
+     - 0.024
+     - 
+     - 
+     - 616,613
+   * - 18
+     - 47f7fd6 (a), 7821826 (b), the grade
+     - sign-off
+     - 0.172 (a), 0.245 (b)
+     - 0
+     - 0.033 (a), 0.020 (b)
+     - 0
+     - 0
+     - 635,788 (a), 636,753 (b)
+   * - 19
+     - e3c5b76, releases 1.0, 1.1 and 1.2
+     - sign-off, release bars
+     - RUN19_SETUP
+     - 0
+     - RUN19_HOLD
+     - 0
+     - 0
+     - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2)
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -178,4 +205,9 @@ release 1.1 (the symmetric saturation) on run 13's routed database, in
 ``build/eco/saturation``, and run 15 is the release run of both releases
 from a clean checkout, with release 1.1 open on one ECO goal.  Run 16 put
 back the net that the ECO's router moved and made the release run of both
-releases again, both signed off with the release bars.
+releases again, both signed off with the release bars.  Run 17 timed
+release 1.1's layout at the 122.88 MHz grade's periods before any change
+for the grade (setup figures at the grade's constraints).  Run 18 is the
+grade's development layout: 18a with its own pins, 18b with release 1.0's;
+run 18b's setup and hold come from ``--only timing,frozen``.  Run 19 is the
+release run of all three releases from a clean checkout.

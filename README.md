@@ -5,16 +5,18 @@ modem. It descrambles soft values from the demodulator with each user's long
 code, de-interleaves them into per-packet 8-bit accumulators held in eight
 two-port SRAM banks, and streams combined packets to the turbo decoder. It is
 implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
-`RM_IHPSG13_2P_512x32_c2_bm_bist` macros and four accumulate lanes.
+`RM_IHPSG13_2P_512x32_c2_bm_bist` macros and four accumulate lanes, and as a
+speed grade at 8.138 ns (122.88 MHz) in the same outline and pins.
 
 ![layout](runs/layout.png)
 
-**Status: release 1.0 and release 1.1 are signed off.**
+**Status: RUN19_STATUS**
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
-| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15 and 16 | SIGNOFF PASS, also with `--release` |
-| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16 | SIGNOFF PASS, also with `--release` |
+| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16 and 19 | SIGNOFF PASS, also with `--release` |
+| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 19 | SIGNOFF PASS, also with `--release` |
+| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | e3c5b76 | 19 | RUN19_GRADE_VERDICT |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -38,6 +40,28 @@ too, and every project check passes on both databases. In run 15 (commit
 the router moved; the ECO stage now gives such a net its release 1.0
 wiring back and routes the ECO nets beside it again with every other net
 held fixed.
+
+Release 1.2 is a new layout, from synthesis onwards, of release 1.1's
+function (the patched copy of `eco/saturation/`, its bench and model
+unchanged) at the grade's periods: `clk_core` 8.138 ns, `clk_cfg` 16.276
+ns, `clk_dmd` and scan shift unchanged, every port budget the same share of
+its clock as in release 1.0 (`sdc/func_122m88.sdc`, `sdc/shift_122m88.sdc`).
+`flow/grade_122m88.mk` runs the release's stage scripts in
+`build/harq_combiner_122m88` with the grade's constraints, skew schedule
+(`flow/skew_schedule_122m88.csv`) and settings (`flow/grade_122m88.tcl`).
+The floorplan, macros and power grid are built by the release's queries,
+and every signal pin is taken from release 1.0's placed database, so the
+chip can place either grade in the same slot; the grade's sign-off
+configuration freezes ports, pins, pin order and outline against release
+1.0's final database. The lever of the east interface is a lower insertion
+of the whole `clk_core` tree (larger buffers above the leaves), not the east
+group's offset (design review G1). Run 17 timed release 1.1's layout at the
+grade's periods first (`runs/17_grade_start.rst`), run 18 made the grade's
+layout (`runs/18_grade_layout.rst`), and run 19 rebuilt all three
+releases with `make release` in a clean checkout of commit e3c5b76
+(`runs/19_release_1_2.rst`).
+
+![layout of release 1.2](runs/layout_122m88.png)
 
 ## Targets and results
 
@@ -91,6 +115,34 @@ clock figures depend on, and they equal release 1.0's.
 | DRC, LVS, antennas | clean | clean | clean |
 | power, workload at typical | | 71.6 mW | 71.6 mW |
 
+### Release 1.2
+
+Figures are from run 19 (`make release` in a clean checkout of commit
+e3c5b76), sign-off and `make grade-checks` on the grade's database, with
+extracted parasitics, 5% OCV and the grade's uncertainties (3% of each
+period); the clock figures are the project's checks'. The run rebuilt
+the layout of run 18b.
+
+| target | specification or plan | release 1.0 at 8.70 ns | release 1.2 at 8.138 ns |
+|---|---|---|---|
+| setup, slow corner | slack >= 0 | +0.172 ns | RUN19_SETUP ns (func); shift RUN19_SHIFT_SETUP ns |
+| hold, all corners and both modes | slack >= 0 | +0.024 ns | RUN19_HOLD ns (shift, fast, `dec_tag[0]`); func RUN19_FUNC_HOLD ns fast |
+| `dec_*` output setup, func, slow (pin-referenced) | slack >= 0 | +0.172 ns | +0.245 ns (-0.008 ns on release 1.1's layout at 8.138 ns) |
+| `dec_ready` setup, func, slow / hold, func, fast | slack >= 0 | +0.327 / +0.265 ns | +0.255 / +0.204 ns |
+| `dec_*` output hold, shift, fast (from the mean) | slack >= 0 | +0.024 ns | +0.020 ns |
+| skew among flops outside the schedule | <= 0.6 ns (design limit 0.45 ns) | 0.316 ns | 0.416 ns |
+| insertion delay, offsets included | <= 2.7 ns | 1.999 ns | 1.718 ns slow, 0.819 ns fast |
+| `clk_core` mean insertion | plan: about 0.30 ns below release 1.0 | 1.798 ns | 1.521 ns (0.277 ns below) |
+| scheduled offsets against the schedule | within 150 ps (design limit 100 ps) | 78 ps | 94 ps (east outputs, slow) |
+| hold buffers | < 8% of cell area | 0.98% | 0.98% (382 cells, 6,229 of 636,753 um2) |
+| cell area growth at synthesis | about 3.9% allowed (G2) | | 0%: the same netlist as release 1.1's synthesis |
+| starting utilization | 52% +- 0.5 points | 51.99% | 52.02% |
+| outline, pins, pin order | release 1.0's | | frozen check passes; the LEF's 276 pins equal release 1.0's |
+| static IR drop | <= 3% per rail | 0.080% | RUN19_IR (estimate, as release 1.0's) |
+| DRC, LVS | clean | clean | RUN19_DECKS |
+| lane rate, hand-off (bench workload at 8.138 ns) | >= 0.99; <= 191,000 cycles | 1.000; 1,971 | 1.000; 1,933 cycles |
+| power, workload at typical | plan: about 76 mW | 71.6 mW | RUN19_POWER mW |
+
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
 logic cells, so the planned size is corrected to that figure and nothing
@@ -108,6 +160,13 @@ project's checks, the hand-off views and the integration notes (release
 sign-off configuration with the frozen table and the ECO goals, every
 `signoff` check with and without the release bars, the project's checks on
 its database, its hand-off views and the design review rows E2 to E4.
+For release 1.2: the grade's constraints of both modes, design JSON and
+sign-off configuration with the locked limits and a frozen table of release
+1.0's pins; the start timing of release 1.1's layout at the grade's periods
+by class; synthesis (0% growth), the floorplan, macros, grid and pins as
+release 1.0's; the lower clock tree; routing, ECO stage, fill, GDS and
+extraction; RUN19_GRADE_CLOSED; the project's checks on its database; its
+hand-off views; the design review rows G1 and G2.
 
 Open and weak (release 1.0, and 1.1 where the same):
 - Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
@@ -143,6 +202,33 @@ Release 1.1, open and weak:
   minutes (commits 9b50821 and 24ae8b7) and 19.1 minutes (commit 25c9900),
   each beside other runs, against an aim of 20.
 
+Release 1.2, open and weak:
+- The `dec_ready` hold at the fast corner keeps 0.154 ns more than its
+  50 ps margin (+0.204 ns): the tree stage sizes the hold cells on its
+  estimate, routing lowers the capture registers' fast insertion, and no
+  stage trims the cells afterwards. The setup it costs is inside the
+  +0.255 ns of `dec_ready` setup.
+- The least hold margin of the grade is the shift-mode output hold of
+  `dec_tag[0]` at the fast corner, +0.020 ns (release 1.0: +0.024 ns on
+  `dec_data[30]`).
+- The `clk_core` mean is 0.277 ns below release 1.0's, against the plan's
+  "about 0.30 ns"; with release 1.0's pins the tree came out 0.078 ns slower
+  and its skew 0.10 ns wider than with the grade's own pins (run 18a). The
+  skew (0.416 ns) and the worst offset error (94 ps) are within 34 ps and
+  6 ps of the design limits of 0.45 ns and 100 ps.
+- The plan asked for the trunk at double width; the grade keeps the
+  release's trunk rule (double spacing, default width), because wider trunk
+  nets left the release's check extraction without complete parasitics, and
+  the larger buffers reached the insertion without it.
+- The sign-off command's `clock_skew_ns` figure, which counts the scheduled
+  rows too, is 0.592 ns for the grade (release 1.0: 0.539 ns); the
+  specification's skew among the flops outside the schedule is the
+  project's check (0.416 ns).
+- CI runs lock, design and bench of the grade and its floorplan check;
+  coverage, mutants and the rest run in its sign-off only.
+- The grade's pins come from release 1.0's placed database, so the grade's
+  placement needs release 1.0's flow through placement first.
+
 RTL freeze: the RTL is frozen at the commit that first carries this line,
 and locked at release 1.0. Release 1.1's RTL change is a patch in
 `eco/saturation/`, which make applies to a copy.
@@ -156,12 +242,21 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/harq_combiner.toml --only
 lock,design,bench,coverage,mutants`, the same on release 1.1's configuration
 `signoff/harq_combiner_saturation.toml` after `make eco-src` has applied
-its patches, `make eco-bench-release-1.0` (the 1.1 bench must fail on the
+its patches, `signoff run signoff/harq_combiner_122m88.toml --only
+lock,design,bench` on release 1.2's (the locked bench at the grade's
+periods), `make eco-bench-release-1.0` (the 1.1 bench must fail on the
 release 1.0 RTL, on a sum of -128 where -127 is wanted), the formal proofs (`make proofs`, with
 SymbiYosys), the flow through global placement (it
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the
-placed database and the floorplan check. `signoff` is a tool that the
+placed database, the floorplan check, and the grade's flow through
+placement with its floorplan check (`make grade-check-floor`: the 52%
+starting utilization, the macros, channels and pins on the grade's placed
+database). So CI runs, for release 1.0: lock, design, bench, coverage,
+mutants, proofs, placement, `--early` and the floorplan check; for release
+1.1: lock, design, bench, coverage, mutants and the 1.1 bench's failure on
+the 1.0 RTL; for release 1.2: lock, design, bench and the floorplan check
+of its placement. `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
 OpenROAD, Verilator, Icarus Verilog and KLayout.
 
@@ -169,8 +264,11 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | both releases from a clean checkout, the full `signoff run` with `--record` on each configuration, `make checks` and `make eco-checks` |
-| `make release` | `make signoff`, `make views`, `make eco-views`, and then `signoff run --release` on both configurations |
+| `make signoff` | the three releases from a clean checkout, the full `signoff run` with `--record` on each configuration, `make checks`, `make eco-checks` and `make grade-checks` |
+| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, and then `signoff run --release` on the three configurations (run 19 used `make -j2 release THREADS=8`) |
+| `make grade-start-timing` | release 1.1's routed database timed by the sign-off command with the grade's configuration, sorted into the plan's classes (run 17) |
+| `make grade-synth`, `make grade-place`, `make grade-final`, and `grade-` before any flow target | the grade's flow in `build/harq_combiner_122m88` |
+| `make grade-views`, `make grade-checks`, `make grade-clocking-table FLOW_RUN='run NN'` | the grade's hand-off views, the project's checks on its database, and its schedule table in `doc/clocking.rst` |
 | `make eco-src` | the release 1.0 RTL, bench and model copied to `build/eco/saturation/src` and patched, cases generated |
 | `make eco-synth`, `make eco-final` | synthesis of the patched RTL; the ECO on release 1.0's final database, to GDS, extraction and reports |
 | `make eco-views`, `make eco-checks` | hand-off views and the project's checks of release 1.1 |
@@ -205,7 +303,11 @@ has changed.
 | skew schedule table in `doc/clocking.rst` | the same schedule for the clocking document | `make clocking-table FLOW_RUN='run NN'` |
 
 `make eco-views` builds the same views of release 1.1 into
-`build/eco/saturation/views/`, from the ECO's database.
+`build/eco/saturation/views/`, from the ECO's database, and `make
+grade-views` those of release 1.2 into `build/harq_combiner_122m88/views/`,
+from the grade's database (its standalone constraints from
+`sdc/func_122m88.sdc` and `sdc/shift_122m88.sdc`, its schedule from
+`flow/skew_schedule_122m88.csv`).
 
 `doc/integration.rst` describes how the chip takes the block.
 
