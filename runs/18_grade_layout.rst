@@ -189,6 +189,38 @@ before the ECO stage was already positive (+0.046 ns setup, +0.017 ns hold
 in the flow's extraction), and the flow's final report gave +0.065 ns setup
 and +0.021 ns hold.
 
+Run 17's failing cones, judged at placement (ideal clocks, the flow's
+placement estimate; ``make grade-timing`` gives +0.076 ns of setup at the
+slow corner, worst on the east registers' D pins behind ``dec_ready``) and
+at sign-off (run 18b, ``--only timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - run 17 (release 1.1's layout)
+     - run 18b placed
+     - run 18b sign-off
+   * - ``u_readout.current_tag[1]`` D
+     - -0.190 ns
+     - +0.410 ns
+     - +0.356 ns
+   * - ``u_readout.current_final[2]`` D
+     - -0.171 ns
+     - +0.491 ns
+     - +0.452 ns
+   * - ``u_lc.code_mask[23]`` D
+     - -0.182 ns
+     - +1.578 ns
+     - +1.383 ns
+   * - ``u_lc.code_state[29]`` D (loop)
+     - +0.006 ns
+     - +1.693 ns
+     - +1.489 ns
+
+The timing-driven placement at the grade's period takes up these cones with
+the release's netlist, as run 17 expected.
+
 The clock ports now stand where release 1.0's logic put them, and the tree
 came out a little slower and wider than in run 18a:
 

@@ -237,9 +237,9 @@ and locked at release 1.0. Release 1.1's RTL change is a patch in
 
 The test command, which CI runs through `.ci/run`:
 
-    make test
+    make -j2 test
 
-It runs `signoff run signoff/harq_combiner.toml --only
+It runs two of these at a time: `signoff run signoff/harq_combiner.toml --only
 lock,design,bench,coverage,mutants`, the same on release 1.1's configuration
 `signoff/harq_combiner_saturation.toml` after `make eco-src` has applied
 its patches, `signoff run signoff/harq_combiner_122m88.toml --only
