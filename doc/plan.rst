@@ -333,4 +333,4 @@ and the outline and pins of release 1.0.  Its budgets at 8.138 ns:
        more cell area at the start than release 1.0's netlist (G2)
 
 The grade's tree, schedule and results are in the clocking document and
-the run records 17 to 19.
+the run records 17 to 20.

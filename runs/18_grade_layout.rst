@@ -296,4 +296,4 @@ capture registers' fast insertion.  No stage trims them after routing; the
 setup that this costs is inside the +0.255 ns above.  The shift-mode output
 hold of ``dec_tag[0]`` (+0.020 ns) is the block's least hold margin.
 
-Run 18b's database is the one that run 19 rebuilt from a clean checkout.
+Run 18b's database is the one that run 20 rebuilt from a clean checkout.

@@ -183,10 +183,19 @@ it come from extracted parasitics.
      - 635,788 (a), 636,753 (b)
    * - 19
      - e3c5b76, releases 1.0, 1.1 and 1.2
+     - stopped in the flows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 20
+     - 428e35d, releases 1.0, 1.1 and 1.2
      - sign-off, release bars
-     - RUN19_SETUP
+     - RUN20_SETUP
      - 0
-     - RUN19_HOLD
+     - RUN20_HOLD
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2)
@@ -209,5 +218,9 @@ releases again, both signed off with the release bars.  Run 17 timed
 release 1.1's layout at the 122.88 MHz grade's periods before any change
 for the grade (setup figures at the grade's constraints).  Run 18 is the
 grade's development layout: 18a with its own pins, 18b with release 1.0's;
-run 18b's setup and hold come from ``--only timing,frozen``.  Run 19 is the
-release run of all three releases from a clean checkout.
+run 18b's setup and hold come from ``--only timing,frozen``.  Run 19, the
+first ``make -j2 release`` of all three releases from a clean checkout,
+stopped in the flows: two parallel sub-makes of the grade wrote one hash
+file (``mv: cannot stat 'build/harq_combiner_122m88/hashes/synth.sha.new'``),
+so the grade's later targets now wait for its layout.  Run 20 is the release
+run of all three releases from a clean checkout.

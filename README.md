@@ -10,13 +10,13 @@ speed grade at 8.138 ns (122.88 MHz) in the same outline and pins.
 
 ![layout](runs/layout.png)
 
-**Status: RUN19_STATUS**
+**Status: RUN20_STATUS**
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
-| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16 and 19 | SIGNOFF PASS, also with `--release` |
-| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 19 | SIGNOFF PASS, also with `--release` |
-| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | e3c5b76 | 19 | RUN19_GRADE_VERDICT |
+| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16 and 20 | SIGNOFF PASS, also with `--release` |
+| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 20 | SIGNOFF PASS, also with `--release` |
+| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20 | RUN20_GRADE_VERDICT |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -57,9 +57,9 @@ configuration freezes ports, pins, pin order and outline against release
 of the whole `clk_core` tree (larger buffers above the leaves), not the east
 group's offset (design review G1). Run 17 timed release 1.1's layout at the
 grade's periods first (`runs/17_grade_start.rst`), run 18 made the grade's
-layout (`runs/18_grade_layout.rst`), and run 19 rebuilt all three
-releases with `make release` in a clean checkout of commit e3c5b76
-(`runs/19_release_1_2.rst`).
+layout (`runs/18_grade_layout.rst`), and run 20 rebuilt all three
+releases with `make release` in a clean checkout of commit 428e35d
+(`runs/20_release_1_2.rst`).
 
 ![layout of release 1.2](runs/layout_122m88.png)
 
@@ -117,16 +117,16 @@ clock figures depend on, and they equal release 1.0's.
 
 ### Release 1.2
 
-Figures are from run 19 (`make release` in a clean checkout of commit
-e3c5b76), sign-off and `make grade-checks` on the grade's database, with
+Figures are from run 20 (`make release` in a clean checkout of commit
+428e35d), sign-off and `make grade-checks` on the grade's database, with
 extracted parasitics, 5% OCV and the grade's uncertainties (3% of each
 period); the clock figures are the project's checks'. The run rebuilt
 the layout of run 18b.
 
 | target | specification or plan | release 1.0 at 8.70 ns | release 1.2 at 8.138 ns |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.172 ns | RUN19_SETUP ns (func); shift RUN19_SHIFT_SETUP ns |
-| hold, all corners and both modes | slack >= 0 | +0.024 ns | RUN19_HOLD ns (shift, fast, `dec_tag[0]`); func RUN19_FUNC_HOLD ns fast |
+| setup, slow corner | slack >= 0 | +0.172 ns | RUN20_SETUP ns (func); shift RUN20_SHIFT_SETUP ns |
+| hold, all corners and both modes | slack >= 0 | +0.024 ns | RUN20_HOLD ns (shift, fast, `dec_tag[0]`); func RUN20_FUNC_HOLD ns fast |
 | `dec_*` output setup, func, slow (pin-referenced) | slack >= 0 | +0.172 ns | +0.245 ns (-0.008 ns on release 1.1's layout at 8.138 ns) |
 | `dec_ready` setup, func, slow / hold, func, fast | slack >= 0 | +0.327 / +0.265 ns | +0.255 / +0.204 ns |
 | `dec_*` output hold, shift, fast (from the mean) | slack >= 0 | +0.024 ns | +0.020 ns |
@@ -138,10 +138,10 @@ the layout of run 18b.
 | cell area growth at synthesis | about 3.9% allowed (G2) | | 0%: the same netlist as release 1.1's synthesis |
 | starting utilization | 52% +- 0.5 points | 51.99% | 52.02% |
 | outline, pins, pin order | release 1.0's | | frozen check passes; the LEF's 276 pins equal release 1.0's |
-| static IR drop | <= 3% per rail | 0.080% | RUN19_IR (estimate, as release 1.0's) |
-| DRC, LVS | clean | clean | RUN19_DECKS |
+| static IR drop | <= 3% per rail | 0.080% | RUN20_IR (estimate, as release 1.0's) |
+| DRC, LVS | clean | clean | RUN20_DECKS |
 | lane rate, hand-off (bench workload at 8.138 ns) | >= 0.99; <= 191,000 cycles | 1.000; 1,971 | 1.000; 1,933 cycles |
-| power, workload at typical | plan: about 76 mW | 71.6 mW | RUN19_POWER mW |
+| power, workload at typical | plan: about 76 mW | 71.6 mW | RUN20_POWER mW |
 
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
@@ -165,7 +165,7 @@ sign-off configuration with the locked limits and a frozen table of release
 1.0's pins; the start timing of release 1.1's layout at the grade's periods
 by class; synthesis (0% growth), the floorplan, macros, grid and pins as
 release 1.0's; the lower clock tree; routing, ECO stage, fill, GDS and
-extraction; RUN19_GRADE_CLOSED; the project's checks on its database; its
+extraction; RUN20_GRADE_CLOSED; the project's checks on its database; its
 hand-off views; the design review rows G1 and G2.
 
 Open and weak (release 1.0, and 1.1 where the same):
@@ -265,7 +265,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | the three releases from a clean checkout, the full `signoff run` with `--record` on each configuration, `make checks`, `make eco-checks` and `make grade-checks` |
-| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, and then `signoff run --release` on the three configurations (run 19 used `make -j2 release THREADS=8`) |
+| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, and then `signoff run --release` on the three configurations (run 20 used `make -j2 release THREADS=8`) |
 | `make grade-start-timing` | release 1.1's routed database timed by the sign-off command with the grade's configuration, sorted into the plan's classes (run 17) |
 | `make grade-synth`, `make grade-place`, `make grade-final`, and `grade-` before any flow target | the grade's flow in `build/harq_combiner_122m88` |
 | `make grade-views`, `make grade-checks`, `make grade-clocking-table FLOW_RUN='run NN'` | the grade's hand-off views, the project's checks on its database, and its schedule table in `doc/clocking.rst` |
