@@ -473,4 +473,4 @@ runs ``lock``, ``design`` and ``bench`` of the grade's configuration: 12 of
 12 runs pass, lane rate 1.000, hand-off 1,933 cycles (the same workload
 takes 1,971 cycles at 8.70 ns).  Coverage, mutants, gate simulation,
 equivalence and the RTL check of the grade run in its full sign-off (run
-19).
+20).
