@@ -482,8 +482,9 @@ and the settings of ``flow/grade_122m88.tcl``; it has a skew schedule file
 of its own, ``flow/skew_schedule_122m88.csv``, whose rows are those of the
 release: the SRAM clock pins at -0.40 / -0.20 ns and the east output
 registers at -0.30 / -0.15 ns from the mean, slow / fast.  The figures in
-this section are from the grade's layout of run 18 in the runs table, with
-the flow's extracted parasitics where not said otherwise.
+this section are from the grade's layout of run 20 in the runs table (the
+same database as run 18b), from the project's checks with the flow's
+extracted parasitics where not said otherwise.
 
 The east budgets at 8.138 ns need a lower absolute insertion of the whole
 ``clk_core`` tree (the plan's section on the grade, and finding G1 of the
@@ -499,28 +500,34 @@ to the lower ``clk_core`` mean by their port chains, as in the release.
 
    * - figure
      - release 1.0 (run 13)
-     - grade (run 18)
+     - grade (run 20)
    * - ``clk_core`` mean, slow / fast
      - 1.798 / 0.768 ns
-     - 1.443 / 0.673 ns
+     - 1.521 / 0.703 ns
    * - east output registers, slow / fast
      - 1.468 / 0.631 ns
-     - 1.104 / 0.525 ns
+     - 1.145 / 0.543 ns
    * - east offset from the mean, slow / fast
      - -0.330 / -0.137 ns
-     - -0.339 / -0.148 ns
+     - -0.377 / -0.160 ns
    * - skew outside the schedule, slow
      - 0.316 ns
-     - 0.317 ns
-   * - latest register, slow
+     - 0.416 ns
+   * - latest clock pin, slow
      - 1.999 ns
-     - 1.570 ns
+     - 1.718 ns
    * - worst offset error against the plan
      - 78 ps
-     - 71 ps
+     - 94 ps
    * - hold cells, share of the standard-cell area
      - 370, 0.98%
-     - 395, 1.01%
+     - 382, 0.98%
+
+With the grade's own pins (run 18a) the same settings gave a mean of
+1.443 / 0.673 ns and a skew of 0.317 ns; with release 1.0's pins, which the
+grade must keep, the clock ports stand elsewhere in the north gap and the
+tree came out 0.078 ns slower and 0.10 ns wider.  The skew and the worst
+offset error are within 34 ps and 6 ps of the design limits.
 
 The planned mean of the grade is 1.50 ns at the slow corner (release 1.0's
 1.798 ns less the 0.30 ns that the plan asks for); the insertion check of

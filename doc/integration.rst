@@ -59,7 +59,7 @@ What differs for the chip:
      - unchanged
    * - ``clk_core`` mean insertion, slow / fast
      - 1.798 / 0.768 ns
-     - 1.443 / 0.673 ns (run 18)
+     - 1.521 / 0.703 ns (run 20)
    * - ``desc_*`` budgets (45%)
      - 3.915 ns
      - 3.662 ns
@@ -77,10 +77,10 @@ What differs for the chip:
      - 8.138 ns
    * - power, workload at typical
      - 71.6 mW
-     - 76.8 mW (run 18)
+     - 77.1 mW (run 20)
    * - static drop estimate
      - 0.080%
-     - 0.100% (run 18)
+     - 0.130% (run 20)
    * - Liberty
      - ``harq_combiner_slow.lib``, ``harq_combiner_fast.lib``
      - the grade's own, written from its routed database in one session a

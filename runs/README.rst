@@ -193,9 +193,9 @@ it come from extracted parasitics.
    * - 20
      - 428e35d, releases 1.0, 1.1 and 1.2
      - sign-off, release bars
-     - RUN20_SETUP
+     - 0.172 (1.0, 1.1), 0.245 (1.2)
      - 0
-     - RUN20_HOLD
+     - 0.024 (1.0, 1.1), 0.020 (1.2)
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2)

@@ -15,6 +15,22 @@ harq_combiner,setup_slack_ns,0.171567
 harq_combiner,synth_cells,28600
 harq_combiner,timed_endpoints,29345
 harq_combiner,wire_length_um,2.96289e+06
+harq_combiner_122m88,bench_handoff_cycles,1933
+harq_combiner_122m88,bench_lane_rate,1
+harq_combiner_122m88,cell_area_um2,636753
+harq_combiner_122m88,core_area_um2,3.44943e+06
+harq_combiner_122m88,die_area_um2,3.53206e+06
+harq_combiner_122m88,die_aspect,1.4923
+harq_combiner_122m88,excepted_endpoints,6912
+harq_combiner_122m88,exceptions,10
+harq_combiner_122m88,hold_slack_ns,0.02026
+harq_combiner_122m88,max_delays_ns,8.138
+harq_combiner_122m88,period_ns,8.138
+harq_combiner_122m88,power_mw,77.1411
+harq_combiner_122m88,setup_slack_ns,0.245328
+harq_combiner_122m88,synth_cells,28800
+harq_combiner_122m88,timed_endpoints,29330
+harq_combiner_122m88,wire_length_um,2.98003e+06
 harq_combiner_saturation,bench_handoff_cycles,1971
 harq_combiner_saturation,bench_lane_rate,1
 harq_combiner_saturation,cell_area_um2,616613

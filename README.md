@@ -10,13 +10,13 @@ speed grade at 8.138 ns (122.88 MHz) in the same outline and pins.
 
 ![layout](runs/layout.png)
 
-**Status: RUN20_STATUS**
+**Status: releases 1.0, 1.1 and 1.2 are signed off** (run 20, `make release` from a clean checkout of commit 428e35d).
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16 and 20 | SIGNOFF PASS, also with `--release` |
 | 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 20 | SIGNOFF PASS, also with `--release` |
-| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20 | RUN20_GRADE_VERDICT |
+| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20 | SIGNOFF PASS, also with `--release` |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -59,7 +59,12 @@ group's offset (design review G1). Run 17 timed release 1.1's layout at the
 grade's periods first (`runs/17_grade_start.rst`), run 18 made the grade's
 layout (`runs/18_grade_layout.rst`), and run 20 rebuilt all three
 releases with `make release` in a clean checkout of commit 428e35d
-(`runs/20_release_1_2.rst`).
+(`runs/20_release_1_2.rst`, `make -j2 release THREADS=8`, 95 minutes): the
+three sign-off runs with `--record` and with `--release` gave SIGNOFF PASS,
+`make checks`, `make eco-checks` and `make grade-checks` passed, the
+hand-off views of the three releases were built, and the final DEF of
+releases 1.0 and 1.1 came out byte-identical to run 16's. Later commits
+change only documents and records.
 
 ![layout of release 1.2](runs/layout_122m88.png)
 
@@ -125,8 +130,8 @@ the layout of run 18b.
 
 | target | specification or plan | release 1.0 at 8.70 ns | release 1.2 at 8.138 ns |
 |---|---|---|---|
-| setup, slow corner | slack >= 0 | +0.172 ns | RUN20_SETUP ns (func); shift RUN20_SHIFT_SETUP ns |
-| hold, all corners and both modes | slack >= 0 | +0.024 ns | RUN20_HOLD ns (shift, fast, `dec_tag[0]`); func RUN20_FUNC_HOLD ns fast |
+| setup, slow corner | slack >= 0 | +0.172 ns | +0.245 ns (func); shift +3.247 ns |
+| hold, all corners and both modes | slack >= 0 | +0.024 ns | +0.020 ns (shift, fast, `dec_tag[0]`); func +0.045 ns fast, +0.092 ns slow |
 | `dec_*` output setup, func, slow (pin-referenced) | slack >= 0 | +0.172 ns | +0.245 ns (-0.008 ns on release 1.1's layout at 8.138 ns) |
 | `dec_ready` setup, func, slow / hold, func, fast | slack >= 0 | +0.327 / +0.265 ns | +0.255 / +0.204 ns |
 | `dec_*` output hold, shift, fast (from the mean) | slack >= 0 | +0.024 ns | +0.020 ns |
@@ -138,10 +143,10 @@ the layout of run 18b.
 | cell area growth at synthesis | about 3.9% allowed (G2) | | 0%: the same netlist as release 1.1's synthesis |
 | starting utilization | 52% +- 0.5 points | 51.99% | 52.02% |
 | outline, pins, pin order | release 1.0's | | frozen check passes; the LEF's 276 pins equal release 1.0's |
-| static IR drop | <= 3% per rail | 0.080% | RUN20_IR (estimate, as release 1.0's) |
-| DRC, LVS | clean | clean | RUN20_DECKS |
+| static IR drop | <= 3% per rail | 0.080% | 0.130% (estimate, fed as release 1.0's) |
+| DRC, LVS | clean | clean | 0 markers, LVS clean |
 | lane rate, hand-off (bench workload at 8.138 ns) | >= 0.99; <= 191,000 cycles | 1.000; 1,971 | 1.000; 1,933 cycles |
-| power, workload at typical | plan: about 76 mW | 71.6 mW | RUN20_POWER mW |
+| power, workload at typical | plan: about 76 mW | 71.6 mW | 77.1 mW (macros 35.7 mW, clock 15.4 mW) |
 
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
@@ -165,7 +170,8 @@ sign-off configuration with the locked limits and a frozen table of release
 1.0's pins; the start timing of release 1.1's layout at the grade's periods
 by class; synthesis (0% growth), the floorplan, macros, grid and pins as
 release 1.0's; the lower clock tree; routing, ECO stage, fill, GDS and
-extraction; RUN20_GRADE_CLOSED; the project's checks on its database; its
+extraction; every `signoff` check with and without the release bars; the
+project's checks on its database; its
 hand-off views; the design review rows G1 and G2.
 
 Open and weak (release 1.0, and 1.1 where the same):
@@ -200,7 +206,10 @@ Release 1.1, open and weak:
 - CI runs the 1.1 function checks and builds the 1.1 bench with
   Verilator; dry runs of `.ci/run` on a clean clone took 21.5 and 20.7
   minutes (commits 9b50821 and 24ae8b7) and 19.1 minutes (commit 25c9900),
-  each beside other runs, against an aim of 20.
+  each beside other runs, against an aim of 20. With the grade's checks
+  added, one at a time took 26.1 minutes (commit 7821826) and two at a time
+  (`make -j2 test`) 15.4 minutes (commit 013745c), both beside the release
+  runs 19 and 20.
 
 Release 1.2, open and weak:
 - The `dec_ready` hold at the fast corner keeps 0.154 ns more than its
@@ -228,6 +237,10 @@ Release 1.2, open and weak:
   coverage, mutants and the rest run in its sign-off only.
 - The grade's pins come from release 1.0's placed database, so the grade's
   placement needs release 1.0's flow through placement first.
+- The static drop estimate of the grade is 0.130% (release 1.0: 0.080%),
+  above the plan's estimate of about 0.086%; it is far inside the 3% limit
+  and, like release 1.0's, assumes feeds on every TopMetal1 strap. Its
+  cause was not looked into.
 
 RTL freeze: the RTL is frozen at the commit that first carries this line,
 and locked at release 1.0. Release 1.1's RTL change is a patch in
