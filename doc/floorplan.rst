@@ -484,17 +484,23 @@ Release 1.2: the 122.88 MHz grade
 The grade keeps release 1.0's floorplan so that the chip can place either
 grade in the same slot: the same die of 2,295.84 x 1,538.46 um, the same
 macro places and orientations, the same pin gaps and pin layers, and the same
-power grid.  Nothing of it is copied from the release's database; the grade's
-run builds it again from the same settings by the same queries
-(``flow/floorplan.tcl``, ``flow/macros.tcl``, ``flow/pdn.tcl`` with the
-grade's build folder, ``flow/grade_122m88.mk``).  The grade's netlist is
+power grid.  The grade's run builds the floorplan, the macros and the grid
+again from the same settings by the same queries (``flow/floorplan.tcl``,
+``flow/macros.tcl``, ``flow/pdn.tcl`` with the grade's build folder,
+``flow/grade_122m88.mk``).  The grade's netlist is
 release 1.1's: the release's synthesis at 8.138 ns gives the same file
 (run 17), so its starting utilization in the fixed core is 52.02% against
 the planned 52%, inside the check's 0.5 points (finding G2 of the design
-review), and 55.72% after placement (run 18, ``make grade-check-floor``).
-The place of each pin inside its gap follows the logic of the grade's
-placement, as in the release; the LEF of the grade's views lists the same
-pins in the same order on the same edges.
+review), and 55.73% after placement (run 20; ``make grade-check-floor``
+checks it in CI).
+
+The pins are not placed after the grade's own logic, which would put them
+elsewhere in their gaps (run 18a): the place stage takes every signal pin,
+with its layer, shape and place, from release 1.0's placed database
+(``pin_source`` in the settings, ``copy_pins`` in ``flow/util.tcl``), and
+the grade's sign-off holds ports, pins, pin order and outline to release
+1.0's final database (``[frozen]``).  The LEF of the grade's views has the
+same 276 pins as release 1.0's (run 20).
 
 ``make check-floor`` reads the placed database and the flow settings and
 fails on any of the following:
