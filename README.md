@@ -209,7 +209,8 @@ Release 1.1, open and weak:
   each beside other runs, against an aim of 20. With the grade's checks
   added, one at a time took 26.1 minutes (commit 7821826) and two at a time
   (`make -j2 test`) 15.4 minutes (commit 013745c), both beside the release
-  runs 19 and 20.
+  runs 19 and 20, and two at a time alone on the machine 16.4 minutes
+  (commit 76aaf73).
 
 Release 1.2, open and weak:
 - The `dec_ready` hold at the fast corner keeps 0.154 ns more than its
