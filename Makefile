@@ -4,11 +4,12 @@ DESIGN := harq_combiner
 CONFIG := signoff/$(DESIGN).toml
 # release 1.1, the saturation ECO on the release 1.0 layout
 ECO_CONFIG := signoff/$(DESIGN)_saturation.toml
-# release 1.2, the 122.88 MHz grade (flow/grade_122m88.mk)
+# release 1.2, the 122.88 MHz grade (flow/grade_122m88.mk), and release 1.3,
+# its layout again with spare cells (flow/spares.mk)
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
-# each of three sign-off runs side by side
-SIGNOFF_TRIO_JOBS ?= 5
+# each of five sign-off runs side by side
+SIGNOFF_EACH_JOBS ?= 3
 # a whole run writes its row to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
@@ -19,6 +20,8 @@ all: test
 -include flow/flow.mk
 -include flow/eco_saturation.mk
 -include flow/grade_122m88.mk
+# release 1.3, spare cells for metal-only changes (flow/spares.mk)
+-include flow/spares.mk
 -include eco/saturation/bench.mk
 -include tb/bench.mk
 -include model/model.mk
@@ -27,7 +30,7 @@ all: test
 
 # landing checks
 test: test-function test-function-eco test-function-grade eco-bench-release-1.0 proofs test-flow test-early \
-	check-floor grade-check-floor
+	check-floor grade-check-floor spares-check-placed
 
 test-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -41,25 +44,27 @@ test-flow: place
 test-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/$(DESIGN)/4_place.odb
 
-# the three releases from a clean checkout, the sign-off command on each and
-# the project's checks on each database; the sign-off runs share the
-# machine, each a minute after the one before so that their writes of the
-# record do not meet, and each exit status waits beside its report until the
-# checks have run
-signoff: final eco-final eco-synth grade-final
-	{ signoff run $(CONFIG) -j $(SIGNOFF_TRIO_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff_full.log 2>&1; \
-		echo $$? > build/signoff_full.exit; } & \
-	{ sleep 60; signoff run $(ECO_CONFIG) -j $(SIGNOFF_TRIO_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/saturation \
-		> build/signoff_saturation.log 2>&1; echo $$? > build/signoff_saturation.exit; } & \
-	{ sleep 120; signoff run $(GRADE_CONFIG) -j $(SIGNOFF_TRIO_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/grade \
-		> build/signoff_grade.log 2>&1; echo $$? > build/signoff_grade.exit; } & \
-	wait; tail -n 3 build/signoff_full.log build/signoff_saturation.log build/signoff_grade.log
-	$(MAKE) checks; echo $$? > build/checks_full.exit
-	$(MAKE) eco-checks; echo $$? > build/checks_saturation.exit
-	$(MAKE) grade-checks; echo $$? > build/checks_grade.exit
-	exit $$(( $$(cat build/signoff_full.exit) + $$(cat build/signoff_saturation.exit) \
-		+ $$(cat build/signoff_grade.exit) + $$(cat build/checks_full.exit) \
-		+ $$(cat build/checks_saturation.exit) + $$(cat build/checks_grade.exit) ))
+# the four releases from a clean checkout, the sign-off command on each of
+# the five configurations and the project's checks on each database; the
+# sign-off runs share the machine, each a minute after the one before so
+# that their writes of the record do not meet, and each exit status waits
+# beside its report until the checks have run
+SIGNOFF_RUNS := full:$(CONFIG) saturation:$(ECO_CONFIG) grade:$(GRADE_CONFIG) spares:$(SPARES_CONFIG) \
+	spares_115m:$(SPARES_115M_CONFIG)
+SIGNOFF_CHECKS := checks:full eco-checks:saturation grade-checks:grade spares-checks:spares \
+	spares-checks-115m:spares_115m
+signoff_all = delay=0; for run in $(SIGNOFF_RUNS); do \
+		{ sleep $$delay; signoff run $${run#*:} -j $(SIGNOFF_EACH_JOBS) $(1) --out build/signoff/$${run%%:*}$(2) \
+			> build/$(3)_$${run%%:*}.log 2>&1; echo $$? > build/$(3)_$${run%%:*}.exit; } & \
+		delay=$$((delay + 60)); \
+	done; wait; \
+	for run in $(SIGNOFF_RUNS); do tail -n 3 build/$(3)_$${run%%:*}.log; done
+
+signoff: final eco-final eco-synth grade-final spares-final
+	$(call signoff_all,$(SIGNOFF_FLAGS),,signoff)
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $${check%%:*}; echo $$? > build/checks_$${check#*:}.exit; done
+	exit $$(( $$(cat $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(firstword $(subst :, ,$(run))).exit) \
+		$(foreach check,$(SIGNOFF_CHECKS),build/checks_$(lastword $(subst :, ,$(check))).exit) | paste -sd+) ))
 
 # the project's checks on the ECO's database; the floorplan, the scan chains
 # and the placement reference before hold repair are release 1.0's
@@ -69,16 +74,9 @@ eco-checks:
 
 # the release bars compare the figures with the record, which the command
 # will not write in the same run
-release: signoff views eco-views grade-views
-	{ signoff run $(CONFIG) -j $(SIGNOFF_TRIO_JOBS) --release --out build/signoff/release > build/release_full.log 2>&1; \
-		echo $$? > build/release_full.exit; } & \
-	{ signoff run $(ECO_CONFIG) -j $(SIGNOFF_TRIO_JOBS) --release --out build/signoff/saturation_release \
-		> build/release_saturation.log 2>&1; echo $$? > build/release_saturation.exit; } & \
-	{ signoff run $(GRADE_CONFIG) -j $(SIGNOFF_TRIO_JOBS) --release --out build/signoff/grade_release \
-		> build/release_grade.log 2>&1; echo $$? > build/release_grade.exit; } & \
-	wait; tail -n 3 build/release_full.log build/release_saturation.log build/release_grade.log
-	exit $$(( $$(cat build/release_full.exit) + $$(cat build/release_saturation.exit) \
-		+ $$(cat build/release_grade.exit) ))
+release: signoff views eco-views grade-views spares-views spares-list
+	$(call signoff_all,--release,_release,release)
+	exit $$(( $$(cat $(foreach run,$(SIGNOFF_RUNS),build/release_$(firstword $(subst :, ,$(run))).exit) | paste -sd+) ))
 
 clean:
 	rm -rf build/*

@@ -27,8 +27,10 @@ CHECK_CORE_MEAN_NS ?= 2.2
 CHECK_OFFSET_NS := 0.150
 CHECK_HOLD_SHARE := 0.08
 
+# a release with spare cells adds their check
+CHECK_EXTRA ?=
 CHECKS := clock_skew insertion offsets hold_area utilization tm2_spacing scan_shift \
-	reset_x_synth reset_x_final clock_slew
+	reset_x_synth reset_x_final clock_slew $(CHECK_EXTRA)
 CHECKS_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit
 # the flow's rules are left out of every inner make, so that a check never
 # rebuilds the database that it reads
@@ -40,7 +42,7 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_CELL
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECKS_ARRIVALS := $(foreach corner,slow fast,$(CHECKS_OUT)/arrivals/$(subst /,-,$(basename $(CHECK_ODB)))_$(corner).tsv)
 
-.PHONY: checks reset_x $(CHECKS)
+.PHONY: checks reset_x spares $(CHECKS)
 
 checks:
 	@failed=; for check in $(CHECKS); do $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
@@ -64,7 +66,7 @@ CHECKS_ODB_READABLE := { test -r $(CHECK_ODB) || { echo "cannot read $(CHECK_ODB
 $(CHECKS_OUT)/arrivals/%.tsv: $(CHECK_ODB) checks/clock_arrival.tcl $(CHECK_FUNC_SDC) flow/settings.tcl $(CHECK_SCHEDULE) \
 		$(CHECK_GRADE_SETTINGS)
 	@mkdir -p $(@D)
-	@FLOW_FUNC_SDC=$(CHECK_FUNC_SDC) FLOW_SCHEDULE=$(CHECK_SCHEDULE) FLOW_GRADE_SETTINGS=$(CHECK_GRADE_SETTINGS) CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_ODB=$(CHECK_ODB) CHECK_ARRIVALS=$@ \
+	@FLOW_FUNC_SDC=$(CHECK_FUNC_SDC) FLOW_SCHEDULE=$(CHECK_SCHEDULE) FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" CHECK_CORNER=$(lastword $(subst _, ,$*)) CHECK_ODB=$(CHECK_ODB) CHECK_ARRIVALS=$@ \
 		$(CHECKS_OPENROAD) checks/clock_arrival.tcl > $(basename $@).log 2>&1 \
 		|| { grep '^Error' $(basename $@).log || tail -n 5 $(basename $@).log; exit 1; }
 
@@ -95,7 +97,7 @@ hold_area:
 # verdict on that is taken here
 utilization:
 	@mkdir -p $(CHECKS_OUT)
-	@FLOW_BUILD=$(CHECK_FLOOR_BUILD) FLOW_GRADE_SETTINGS=$(CHECK_GRADE_SETTINGS) $(CHECKS_OPENROAD) flow/check_floor.tcl > $(CHECKS_OUT)/utilization.log 2>&1; \
+	@FLOW_BUILD=$(CHECK_FLOOR_BUILD) FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" $(CHECKS_OPENROAD) flow/check_floor.tcl > $(CHECKS_OUT)/utilization.log 2>&1; \
 	figure=$$(sed -n 's/^ *starting utilization //p' $(CHECKS_OUT)/utilization.log | head -n 1); \
 	if grep -q '^PASS  utilization$$' $(CHECKS_OUT)/utilization.log && [ -n "$$figure" ]; then \
 		echo "PASS utilization: starting $$figure"; \
@@ -141,6 +143,12 @@ reset_x_final: $(CHECKS_CELLS)
 		checks/reset_x_tb.v $(CHECKS_OUT)/reset/final.v $(CHECKS_MODELS) \
 		&& timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS_OUT)/reset/final.vvp +netlist=$(CHECK_ODB))
 
+# the spare clusters of every database given, with the settings that placed them
+CHECK_SPARE_ODBS ?=
+spares:
+	$(call check_run,spares,spares,FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" CHECK_SPARE_ODBS="$(CHECK_SPARE_ODBS)" \
+		CHECK_CHAINS=$(CHECK_CHAINS) $(CHECKS_OPENROAD) checks/spares.tcl)
+
 # the clock slew is measured only where an SDC limits it
 clock_slew:
 	@test -n "$(CHECK_SDC)" || { echo "FAIL clock_slew: no SDC to read"; exit 1; }; \
@@ -148,3 +156,16 @@ clock_slew:
 		echo "FAIL clock_slew: an SDC limits the clock slew, and no check measures it yet"; exit 1; \
 	fi; \
 	echo "PASS clock_slew: not needed, since no set_max_transition -clock_path in $(CHECK_SDC)"
+
+# the spare check on two bad copies of the placed database, each of which
+# must fail it
+CHECK_BAD := $(CHECKS_OUT)/bad
+spares-bad:
+	@mkdir -p $(CHECK_BAD)
+	@FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" CHECK_ODB=$(firstword $(CHECK_SPARE_ODBS)) CHECK_BAD=$(CHECK_BAD) \
+		$(CHECKS_OPENROAD) checks/spares_bad.tcl > $(CHECK_BAD)/make.log 2>&1 || { tail -n 5 $(CHECK_BAD)/make.log; exit 1; }
+	@for bad in missing_cluster design_tie; do \
+		if $(CHECKS_MAKE) spares CHECKS_OUT=$(CHECK_BAD)/$$bad CHECK_SPARE_ODBS=$(CHECK_BAD)/$$bad.odb; then \
+			echo "the spare check passed $$bad.odb"; exit 1; \
+		fi; \
+	done; echo "the spare check failed both bad databases"

@@ -234,6 +234,44 @@ sessions and the floorplan check, and the planned ``clk_core`` mean of the
 grade, 1.50 ns at the slow corner, reported beside the measured one.  The
 limits are the specification's, as for the release.
 
+Spare cells
+-----------
+
+``make spares-checks`` runs every check above on release 1.3's database
+(``build/harq_combiner_spares``) with the grade's constraints, schedule and
+planned ``clk_core`` mean, and adds the spare check.  ``make
+spares-checks-115m`` repeats clock_skew, insertion and offsets with release
+1.0's constraints (``sdc/func.sdc``) and its planned mean of 2.2 ns, for the
+115 MHz configuration.  The arrivals do not depend on the period, so only the
+planned mean differs.  The hold-area check does not count the spare delay
+cells, since they are already in the placed database that it compares
+with.
+
+``checks/spares.tcl`` reads each database that ``CHECK_SPARE_ODBS`` names
+(``make spares-check`` gives the placed and the final database, and ``make
+spares-check-placed`` the placed one in CI) with release 1.3's settings, and
+fails when:
+
+* the number of clusters differs from ``spare_cluster_count``, or a cluster
+  lacks a cell of the settings' list or spans more than 20 um,
+* a spare cell is not fixed, a gate or tie is not ``dont_touch``, or a flop
+  is,
+* a gate input is not on a tie net of its own cluster, a spare tie net
+  reaches a cell outside its cluster, or a gate output has a load,
+* a flop's ``D`` is not on its cluster's ``tielo``, its ``RESET_B`` not on
+  its ``tiehi``, its ``SCE`` not behind ``scan_en``, its clock neither
+  ``clk_core`` nor ``clk_cfg``, or its ``Q`` reaches anything but shift
+  inputs,
+* the number of ``clk_cfg`` spare flops differs from
+  ``spare_config_clusters``,
+* once the chains are stitched, a flop is in no chain, in a chain of another
+  clock, or drives more than one shift input,
+* a logic cell outside the pin channels lies more than 250 um (Manhattan,
+  centre to cluster outline) from a complete cluster.
+
+The farthest logic cell inside the pin channels is reported with its
+distance.
+
 Failure runs
 ------------
 
@@ -287,3 +325,12 @@ an instance renamed.
      - a copy of ``sdc/func.sdc`` with ``set_max_transition 0.5
        -clock_path``
      - FAIL on the line that sets it
+   * - spares
+     - release 1.3's placed database with cluster 05 removed
+       (``make spares-check-bad``, ``checks/spares_bad.tcl``)
+     - 31 clusters against 32, and a logic cell 271 um from a complete
+       cluster
+   * - spares
+     - the same database with input A of ``spare_03_nand2_2_0`` moved to a
+       tie net of the design
+     - ``spare_03_nand2_2_0/A is not on a tie net of cluster 03``

@@ -12,7 +12,11 @@ lock check by including the locked limits under another name, was tried and is
 not a fault.  The plan's section on release 1.2, the 122.88 MHz grade, was
 reviewed once from the requirements, the plan and the grade's limits, with its
 budgets recomputed at both corners and in both modes; its two findings (G1,
-G2) changed the plan before the grade's work began.  Runs named in the last column are bench runs (``+test=NAME``),
+G2) changed the plan before the grade's work began.  The plan's section on
+release 1.3, spare cells for metal-only changes, was reviewed once in the
+same way from the requirements, the plan and release 1.2's records and
+scripts, and its five findings (H1 to H5) changed the plan before the spares
+were placed.  Runs named in the last column are bench runs (``+test=NAME``),
 Murphi models (``make model``), flow stages or sign-off checks.
 
 .. list-table::
@@ -222,3 +226,54 @@ Murphi models (``make model``), flow stages or sign-off checks.
      - the floorplan check on the grade's placed database in CI
        (``make grade-check-floor``, in ``make test``); the cell area in the
        grade's run records
+   * - H1
+     - high
+     - the first metal-only change was to flag a clamped sum and count it as
+       an error event; synthesis merges each register's input cone, so no
+       clamp net exists, and rebuilding it with its valid qualifier and a
+       seventh input to the ``ERROR_COUNT`` incrementer comes to about 250
+       cells, against 10 logic gates a cluster
+     - the change is ``ERROR`` bit 6 ``dec_held``, set from the readout's
+       registered ``dec_valid`` and ``dec_ready`` and not counted; its patch
+       (``eco/dec_held/rtl.patch``) is synthesized before the clusters are
+       fixed and its difference at the ``ERROR`` and read-data registers
+       counted by cell kind: one flop and five gates of its own (two
+       ``o21ai``, two ``inv``, one ``buf``), and no gate on the read path
+     - ``make -f eco/dec_held/count.mk dec-held-count`` and the cluster
+       distances in run 21; release 1.4's ECO
+   * - H2
+     - medium
+     - the cluster named ``sg13g2_sdfrbp_1`` as the design's scan flop, which
+       is ``sg13g2_sdfrbpq_1``; the floorplan check rejects any other scan
+       cell, and an unstitched spare would leave a used register outside
+       every chain
+     - spare flops are ``sg13g2_sdfrbpq_1`` and are stitched into their
+       clock's chains by the scan stage like every other flop
+     - the floorplan check and the spare check's chain test on release
+       1.3's databases; the scan shift simulation on its final database
+   * - H3
+     - medium
+     - the place stage gives every tied pin its own tie cell and then merges
+       ties in 40 um bins; spares placed before that step would lose their
+       own ties and share tie nets with design pins
+     - the clusters are created after the tie repair and the merging, with
+       ``dont_touch`` ties and tie nets
+     - the spare check's own-tie test on the placed and final databases,
+       seen to fail on a spare input moved to a design tie net
+   * - H4
+     - medium
+     - a 250 um reach from every logic cell cannot be met in the shared pin
+       channels of banks 2/3 and 4/7 without clusters inside them, and those
+       channels were release 1.0's routing bottleneck
+     - the reach rule covers logic cells outside the pin channels; the
+       channels (and the port gaps between the row banks) get no clusters,
+       and the farthest cell in them is reported
+     - the spare check's coverage figures
+   * - H5
+     - medium
+     - a metal-only change cannot add diodes, and a long ECO net into a small
+       spare gate (22 um2 of metal for ``sg13g2_dlygate4sd3_1`` at the ratio
+       of 200) breaks the antenna rule with no repair left
+     - every cluster holds two ``sg13g2_antennanp``
+     - the spare check's cell count; release 1.4's antenna and DRC checks,
+       not yet run

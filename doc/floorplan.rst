@@ -531,3 +531,89 @@ fails on any of the following:
      - a routing or pin layer in the settings is above Metal5
    * - scan
      - there is no ``sg13g2_sdfrbpq_1`` or any flop is not a scan flop
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 is release 1.2's netlist placed again in the same floorplan with
+clusters of spare cells, so that a later change of a few gates can be made
+on Metal1 to Metal5 and their vias alone.  Outline, macros, power grid and
+pins are release 1.0's, built by the same queries and copied by
+``copy_pins``, and the sign-off of both release 1.3 configurations holds
+ports, pins, pin order and outline to release 1.0's final database.  The
+netlist is release 1.2's ``synth.v``, copied (``FLOW_SYNTH_SOURCE`` in
+``flow/spares.mk``); the spares are added in the layout only.
+
+Every cluster holds the same 20 cells in five rows of about 19 um, west to
+east as listed, from the lowest row up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - cells
+     - inputs tied to
+   * - 1
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_tiehi``
+     - the flops' ``RESET_B``
+   * - 2
+     - ``sg13g2_sdfrbpq_1``, ``sg13g2_tielo``
+     - the flops' ``D``
+   * - 3
+     - 2 ``sg13g2_nand2_2``, 2 ``sg13g2_nor2_2``, ``sg13g2_tielo``
+     - the nearest tie cell with room
+   * - 4
+     - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
+       ``sg13g2_xor2_1``, ``sg13g2_tiehi``
+     - the nearest tie cell with room
+   * - 5
+     - 2 ``sg13g2_inv_2``, ``sg13g2_buf_4``, ``sg13g2_dlygate4sd3_1``,
+       2 ``sg13g2_antennanp``
+     - the nearest tie cell with room
+
+The cells are those of the plan.  A cluster has two cells of each tie kind
+where the plan has one, because its 29 tied inputs exceed the eight that one
+tie cell may drive under the cells' fanout limit.  That adds 14.5 um2 to a
+cluster, which is 314 um2 in all.  A cluster spans 18.7 um x 18.9 um.
+
+The gates, ties and tie nets are ``dont_touch``, so that no repair removes,
+resizes or buffers them.  Gate outputs are left open.  The flops are left
+free, because the tree builder stops on a ``dont_touch`` sink.  Their clock
+pins are sinks of the ``clk_core`` tree, with ``D`` on the cluster's
+``tielo``, ``RESET_B`` on its ``tiehi`` and ``SCE`` on ``scan_en``, and the
+scan stage stitches them into their clock's chains by place like every other
+flop.  In the three clusters nearest the centre of the register unit's
+``clk_cfg`` flops, the second flop is a ``clk_cfg`` sink instead.
+Instances are named ``spare_NN_CELL_K`` (cluster, cell without its library
+prefix, index) and tie nets ``spare_NN_low_K`` and ``spare_NN_high_K``.
+
+The place stage creates the clusters (``flow/spare_clusters.tcl``, sourced by
+``flow/place.tcl`` when the settings name spare cells) after the tie repair
+and the merging of ties, which therefore never see a spare tie, and before
+the timing-driven global placement.  The clusters are fixed (FIRM) there, so
+the placer plans around them and no later legalization moves them.
+
+Grid and coverage
+~~~~~~~~~~~~~~~~~
+
+The core is divided into 9 columns and 6 lines of 252.9 um x 252.6 um
+(``spare_pitch`` of 250 um), and each grid point gets a cluster at the
+nearest free place, searched in steps of ten sites or one row up to 18
+steps.  A place is free where every row of the cluster has a row segment
+and it lies clear of the macros with their halos, the macro pin channels,
+the soft blockages of the port gaps and the interface cells.  Points inside
+the nine banks find no place within reach and get no cluster.  The search
+reaches far enough for the three points in the FIFO's halo and pin channel,
+which move just north or south of them, and for the points at the west ends
+of banks 3 and 4, which move west of those banks.  The grid gives 32
+clusters, 640 cells and 10,045 um2, which adds 0.29 points to the starting
+utilization, 52.31% against the planned 52% with a tolerance of 0.5 points
+(the floorplan check counts the spares with the netlist).
+
+A pin channel, for this purpose, is a macro's channel as the interface rows
+use it (the macro's width and 45 um beyond each end, from its pin edge out
+to 65 um), or one of the four port gaps between the banks of the north and
+south rows, which hold the block's pins under their soft blockages.  The
+spare check measures, for every logic cell outside the pin channels, the
+Manhattan distance from its centre to the nearest complete cluster, and
+fails above 250 um.  The cells inside the channels are only reported.

@@ -93,6 +93,11 @@ if {$start_cells eq "NULL" || $start_macros eq "NULL"} {
     lappend problems "the database does not record the synthesized areas"
 } else {
     set start [expr {([$start_cells getValue] + [$start_macros getValue]) / $core_area}]
+    set spares [odb::dbDoubleProperty_find $block spare_cell_area]
+    if {$spares ne "NULL"} {
+        set start [expr {$start + [$spares getValue] / $core_area}]
+        puts [format "      spare cells %.0f um2, counted in the starting utilization" [$spares getValue]]
+    }
     puts [format "      starting utilization %.2f%%, placed %.2f%%" [expr {100 * $start}] \
         [expr {100 * ($cell_area + $macro_area) / $core_area}]]
     if {abs($start - $utilization) > $utilization_tolerance} {

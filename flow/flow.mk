@@ -52,12 +52,18 @@ $(FLOW_HASHES)/$(1).sha: $(2) FORCE | $(FLOW_HASHES) $(FLOW_LOGS) $(FLOW_BUILD)/
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# a release that takes another's netlist names it, and copies it
+FLOW_SYNTH_SOURCE ?=
+ifeq ($(FLOW_SYNTH_SOURCE),)
 $(eval $(call flow_hashed,synth,$(FLOW_DESIGN) $(FLOW_RTL) flow/synth.tcl flow/abc_delay.script $(FLOW_COMMON) $(FLOW_SLOW_LIBS)))
+else
+$(eval $(call flow_hashed,synth,$(FLOW_SYNTH_SOURCE)))
+endif
 $(eval $(call flow_hashed,floorplan,$(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) $(FLOW_LEFS) $(FLOW_SLOW_LIBS)))
 $(eval $(call flow_hashed,macros,$(FLOW_BUILD)/1_floorplan.odb flow/macros.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,pdn,$(FLOW_BUILD)/2_macros.odb flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call flow_hashed,place,$(FLOW_BUILD)/3_pdn.odb flow/place.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) $(FLOW_FAST_LIBS) \
-	$(FLOW_PIN_SOURCE)))
+$(eval $(call flow_hashed,place,$(FLOW_BUILD)/3_pdn.odb flow/place.tcl flow/spare_clusters.tcl $(FLOW_FUNC_SDC) \
+	$(FLOW_COMMON) $(FLOW_FAST_LIBS) $(FLOW_PIN_SOURCE)))
 $(eval $(call flow_hashed,timing,$(FLOW_BUILD)/4_place.odb flow/timing.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,scan,$(FLOW_BUILD)/4_place.odb flow/scan.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,cts,$(FLOW_BUILD)/5_scan.odb flow/cts.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
@@ -76,8 +82,13 @@ $(eval $(call flow_hashed,final_image,$(FLOW_BUILD)/final.odb flow/image.tcl))
 flow_stage = $(FLOW_OPENROAD) flow/$(1).tcl > $(FLOW_LOGS)/$(or $(2),$(1)).log 2>&1 \
 	|| { tail -n 25 $(FLOW_LOGS)/$(or $(2),$(1)).log; exit 1; }
 
+ifeq ($(FLOW_SYNTH_SOURCE),)
 $(FLOW_BUILD)/synth.v: $(FLOW_HASHES)/synth.sha
 	yosys -c flow/synth.tcl > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 25 $(FLOW_LOGS)/synth.log; exit 1; }
+else
+$(FLOW_BUILD)/synth.v: $(FLOW_HASHES)/synth.sha
+	cp $(FLOW_SYNTH_SOURCE) $@
+endif
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_HASHES)/floorplan.sha
 	$(call flow_stage,floorplan)

@@ -48,6 +48,7 @@ $(addprefix grade-,$(GRADE_TARGETS)): grade-%: eco-src $(FLOW_BUILD)/4_place.odb
 # two of these in one parallel make would run the grade's stages twice at
 # once in one build folder, so the targets after the layout wait for it
 grade-views grade-clocking-table grade-readme-image grade-checks: grade-final
+grade-final grade-check-floor: grade-place
 
 # the planned clk_core mean insertion of the grade at the slow corner: release
 # 1.0's 1.798 ns less the 0.30 ns that the plan's east budget asks for

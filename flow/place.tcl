@@ -95,6 +95,10 @@ foreach tie [list $tie_high $tie_low] {
     }
 }
 
+if {[llength $spare_cells]} {
+    source flow/spare_clusters.tcl
+}
+
 # pins follow the logic they serve, inside their gaps; a speed grade takes
 # release 1.0's pins instead
 if {$pin_source eq ""} {

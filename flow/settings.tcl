@@ -261,7 +261,13 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rc_scale {slow 1.12 fast 0.88}
 
+# spare clusters, which only a release that asks for them gets
+set spare_cells {}
+set spare_pitch 250.0
+
 # a speed grade's own settings, read last so that they replace the release's
-if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
-    source $::env(FLOW_GRADE_SETTINGS)
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_GRADE_SETTINGS) {
+        source $settings_file
+    }
 }

@@ -578,3 +578,22 @@ proc channel_rows {block macro depth} {
     }
     lsort -real -index 0 $rows
 }
+
+# a macro's pin channel as a box: the rows that channel_rows gives, from its
+# pin edge out past the halo and the depth of the interface rows
+proc pin_channel {block macro} {
+    global macro_halo interface_depth
+    lassign [box_microns $block [$macro getBBox]] x0 y0 x1 y1
+    set depth [expr {$macro_halo + $interface_depth}]
+    set x0 [expr {$x0 - $interface_depth}]
+    set x1 [expr {$x1 + $interface_depth}]
+    if {[$macro getOrient] eq "MX"} {
+        return [list $x0 $y1 $x1 [expr {$y1 + $depth}]]
+    }
+    list $x0 [expr {$y0 - $depth}] $x1 $y0
+}
+
+proc inside {box x y} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
