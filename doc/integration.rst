@@ -95,6 +95,74 @@ section on power asks of the chip are the same as release 1.0's.  The
 standalone constraints of the grade's views (``func.sdc``, ``shift.sdc``) are
 written from ``sdc/func_122m88.sdc`` and ``sdc/shift_122m88.sdc``.
 
+Release 1.3: spare cells
+------------------------
+
+Release 1.3, built in ``build/harq_combiner_spares``, is the layout that a
+chip would take for mask making.  It has release 1.2's function, netlist,
+constraints, outline and pins, and is laid out again from placement with 32
+clusters of spare cells, so that a later change of a few gates can be made on
+Metal1 to Metal5 and their vias alone.  Its one database is signed off at
+both clocks that a chip can run it at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``clk_core``
+     - limits, constraints and bench
+   * - ``harq_combiner_spares``
+     - 8.138 ns (122.88 MHz)
+     - the grade's locked limits, ``sdc/func_122m88.sdc``,
+       ``sdc/shift_122m88.sdc``, the bench at 8.138 ns
+   * - ``harq_combiner_spares_115m``
+     - 8.70 ns (115 MHz)
+     - release 1.0's locked limits, ``sdc/func.sdc``, ``sdc/shift.sdc``,
+       release 1.1's bench at 8.70 ns
+
+Every port budget is a share of its clock's period, so the longer period
+only relaxes setup, and hold does not depend on the period, since every
+minimum port delay is 0.  The budgets of the table in the section on
+release 1.2 therefore apply at 122.88 MHz, and release 1.0's at 115 MHz.  The
+pins and the abstract's pins are release 1.0's, and the clock insertion,
+power and drop of release 1.3 are those of its own layout (below).  ``make
+spares-views`` builds the views of release 1.3 into
+``build/harq_combiner_spares/views/`` with the names of release 1.0's; its
+timing models and standalone constraints are written with the grade's
+constraints, and the models hold at 115 MHz as well, since no arc depends on
+the period.
+
+``make spares-list`` adds ``harq_combiner_spare_list.csv`` to the views, with
+one line for every spare cell: cluster, instance, cell, lower-left corner in
+um, clock and scan chain with position for the flops.  A cluster holds two
+``sg13g2_sdfrbpq_1``, two each of ``sg13g2_nand2_2``, ``sg13g2_nor2_2``,
+``sg13g2_inv_2`` and ``sg13g2_antennanp``, one each of ``sg13g2_a21oi_2``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+and ``sg13g2_dlygate4sd3_1``, and two tie cells of each kind.  The floorplan
+document gives the grid and its coverage.
+
+A metal-only change uses a cluster as follows:
+
+* A gate's input is on a short tie net of its own cluster, so the change
+  cuts that net at the pin and joins the pin to its signal.  The gate's
+  output is open and is joined to its load, whose old driver is cut.
+* A flop is already a sink of its clock's tree, balanced with the other
+  registers, and already in its clock's scan chain, whose next flop its
+  ``Q`` drives.  The change cuts ``D`` from the ``tielo``, and ``RESET_B``
+  from the ``tiehi`` where the register needs the domain's reset, and adds
+  its loads to ``Q`` beside the chain.
+* A long new net that breaks the antenna rule takes one of the cluster's two
+  ``sg13g2_antennanp``, or changes layer, because no diode can be added.
+* The change keeps the base layers, pins and outline (the release 1.4 plan
+  signs it off with ``[frozen] keep = ["base_layers", "pins", "outline"]``).
+
+One flop in each of the three clusters nearest the register unit's
+``clk_cfg`` registers is a ``clk_cfg`` sink.  No spare flop is on
+``clk_dmd``: a change in the ``clk_dmd`` domain must use a ``clk_core`` flop
+behind the FIFO's crossing, or move a spare flop's clock pin to the
+``clk_dmd`` tree, which leaves that flop outside the tree's balance and must
+then be timed and its scan chain checked again.
+
 Outline and pins
 ----------------
 
