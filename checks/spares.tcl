@@ -48,15 +48,20 @@ proc source_port {net} {
     [lindex [$net getBTerms] 0] getName
 }
 
-# the input pins that a net reaches, through buffers
+# the input pins and ports that a net reaches, through buffers, without the
+# router's antenna diodes
 proc reached_pins {net} {
     set pins {}
     set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
+        foreach bterm [$net getBTerms] {
+            lappend pins $bterm
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![string match spare_* [$inst getName]]} continue
             if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -91,14 +96,16 @@ proc chain_entries {path} {
 }
 
 proc check_database {path} {
-    global wanted tie_masters scan_flop spare_cluster_count spare_reach spare_span spare_config_clusters
+    global wanted tie_masters scan_flop spare_cluster_count spare_reach spare_span spare_config_clusters first_places
     upvar problems problems
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
     set block [[$db getChip] getBlock]
     puts "  $path"
 
-    # clusters
+    # clusters, each cell where the first database has it
+    set first [expr {![info exists first_places]}]
+    set places {}
     set clusters {}
     foreach inst [$block getInsts] {
         if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
@@ -120,6 +127,15 @@ proc check_database {path} {
             if {[$inst getPlacementStatus] ne "FIRM"} {
                 lappend problems "[$inst getName] is [$inst getPlacementStatus], not fixed (FIRM)"
             }
+            set place [list {*}[$inst getLocation] [$inst getOrient]]
+            if {!$first} {
+                if {![dict exists $first_places [$inst getName]]} {
+                    lappend problems "[$inst getName] is not in the first database"
+                } elseif {[dict get $first_places [$inst getName]] ne $place} {
+                    lappend problems "[$inst getName] moved from [dict get $first_places [$inst getName]] to $place"
+                }
+            }
+            dict set places [$inst getName] $place
         }
         dict for {master count} $kinds {
             dict incr counts $master $count
@@ -228,7 +244,11 @@ proc check_database {path} {
         }
         set loads [reached_pins [[$inst findITerm Q] getNet]]
         foreach load $loads {
-            if {[[$load getMTerm] getName] ne "SCD"} {
+            if {[string match *dbBTerm* $load]} {
+                if {![string match scan_out* [$load getName]]} {
+                    lappend problems "$name/Q reaches the port [$load getName]"
+                }
+            } elseif {[[$load getMTerm] getName] ne "SCD"} {
                 lappend problems "$name/Q reaches [[$load getInst] getName]/[[$load getMTerm] getName]"
             }
         }
@@ -237,8 +257,8 @@ proc check_database {path} {
                 lappend problems "$name is in no scan chain"
             } elseif {[lindex [dict get $chains $name] 1] ne $clock} {
                 lappend problems "$name is clocked by $clock and stitched into a [lindex [dict get $chains $name] 1] chain"
-            } elseif {[llength $loads] != 1 && ![string match scan_out* [source_port [[$inst findITerm Q] getNet]]]} {
-                lappend problems "$name/Q reaches [llength $loads] shift inputs"
+            } elseif {[llength $loads] != 1} {
+                lappend problems "$name/Q reaches [llength $loads] shift inputs or ports, not one"
             }
         }
     }
@@ -301,6 +321,9 @@ proc check_database {path} {
     if {$worst > $spare_reach} {
         lappend problems [format "%s: %s is %.0f um from a complete cluster, more than %.0f um" $path $worst_cell \
             $worst $spare_reach]
+    }
+    if {$first} {
+        set first_places $places
     }
     odb::dbDatabase_destroy $db
 }

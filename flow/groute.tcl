@@ -50,6 +50,7 @@ global_route -end_incremental -allow_congestion \
 
 # diodes on long nets, routed in with the cells they move
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+fix_spares
 global_connect
 check_placement -verbose
 check_antennas -report_file $build/reports/7_groute_antennas.rpt

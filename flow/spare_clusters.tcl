@@ -127,6 +127,8 @@ set scan_enable [$block findNet scan_en]
 set spare_area 0.0
 set cluster 0
 set flops {}
+set protected_cells {}
+set protected_nets {}
 foreach site $sites {
     lassign $site x y rows
     set prefix [format spare_%02d $cluster]
@@ -197,13 +199,18 @@ foreach site $sites {
         $iterm connect [lindex $ties $choice 1]
         lset ties $choice 4 [expr {[lindex $ties $choice 4] + 1}]
     }
-    foreach inst $untouched {
-        $inst setDoNotTouch 1
-    }
-    foreach tie $ties {
-        [lindex $tie 1] setDoNotTouch 1
-    }
+    lappend protected_cells {*}$untouched
+    lappend protected_nets {*}[lmap tie $ties {lindex $tie 1}]
     incr cluster
+}
+
+# supplies first, since global_connect passes over dont_touch cells
+global_connect
+foreach inst $protected_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $protected_nets {
+    $net setDoNotTouch 1
 }
 
 # a flop of the clusters nearest the register unit's clk_cfg flops is a clk_cfg sink

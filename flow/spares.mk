@@ -15,12 +15,12 @@ SPARES_BUILD := build/$(DESIGN)_spares
 SPARES_SETTINGS := flow/grade_$(GRADE).tcl flow/spares.tcl
 SPARES_FLOW := FLOW_DESIGN=$(GRADE_DESIGN) FLOW_BUILD=$(SPARES_BUILD) FLOW_FUNC_SDC=sdc/func_$(GRADE).sdc \
 	FLOW_SHIFT_SDC=sdc/shift_$(GRADE).sdc FLOW_SCHEDULE=flow/skew_schedule_$(GRADE).csv \
-	FLOW_GRADE_SETTINGS="$(SPARES_SETTINGS)" FLOW_TABLE=spares FLOW_README_IMAGE=runs/layout_spares.png \
+	FLOW_GRADE_SETTINGS="$(SPARES_SETTINGS)" FLOW_TABLE=spares FLOW_README_IMAGE=$(SPARES_BUILD)/readme.png \
 	FLOW_PIN_SOURCE=$(FLOW_BUILD)/4_place.odb FLOW_SYNTH_SOURCE=$(GRADE_BUILD)/synth.v
 
 SPARES_TARGETS := synth floorplan place timing scan cts groute route eco final image views check-floor \
 	clocking-table readme-image
-.PHONY: spares-check spares-check-bad spares-checks spares-checks-115m spares-check-placed spares-list test-function-spares $(addprefix spares-,$(SPARES_TARGETS))
+.PHONY: spares-image spares-check spares-check-bad spares-checks spares-checks-115m spares-check-placed spares-list test-function-spares $(addprefix spares-,$(SPARES_TARGETS))
 # the netlist is release 1.2's, so the grade's placement comes first, and
 # every other grade target waits for it, to keep two makes out of one folder
 $(addprefix spares-,$(SPARES_TARGETS)): spares-%: eco-src $(FLOW_BUILD)/4_place.odb grade-place
@@ -36,6 +36,11 @@ spares-list:
 		openroad -no_init -exit flow/spare_list.tcl > $(SPARES_BUILD)/logs/spare_list.log 2>&1 \
 		|| { tail -n 20 $(SPARES_BUILD)/logs/spare_list.log; exit 1; }
 	@echo "$$(($$(wc -l < $(SPARES_LIST)) - 1)) spare cells listed in $(SPARES_LIST)"
+
+# the picture of the routed layout with the spare cells in red, for the README
+spares-image: spares-list
+	$(or $(PYTHON_EXE),python3) flow/spare_image.py --gds $(SPARES_BUILD)/final.gds --spares $(SPARES_LIST) \
+		--output runs/layout_spares.png
 
 # the project's checks on the final database with the grade's constraints,
 # schedule and planned insertion; the spare check reads the placed database,

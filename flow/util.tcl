@@ -484,9 +484,11 @@ proc route_clean {prefix} {
     global signal_layer_min signal_layer_max clock_layers antenna_diode antenna_margin antenna_routes
     set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock [join $clock_layers -]
     set pass 0
+    fix_spares
     detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
     while {[check_antennas -report_file ${prefix}_antennas.rpt] && $pass < $antenna_routes} {
         repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+        fix_spares
         global_connect
         detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
         incr pass
@@ -596,4 +598,14 @@ proc pin_channel {block macro} {
 proc inside {box x y} {
     lassign $box x0 y0 x1 y1
     expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+
+# repair in the routing stages leaves some spare flops PLACED where they were,
+# and a later legalization could then move them
+proc fix_spares {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
 }
