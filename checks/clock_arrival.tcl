@@ -71,8 +71,9 @@ if {$routed} {
     set missing {}
     foreach line [split $annotation \n] {
         if {![regexp {^ (\S+)$} $line -> driver]} continue
+        # an open output, such as a spare gate's, has no net
         set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
-        if {[llength $net] && [dict exists $clock_nets [string map {\\ {}} [get_full_name $net]]]} {
+        if {[llength $net] && $net ne "NULL" && [dict exists $clock_nets [string map {\\ {}} [get_full_name $net]]]} {
             lappend missing $driver
         }
     }
