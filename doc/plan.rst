@@ -334,3 +334,37 @@ and the outline and pins of release 1.0.  Its budgets at 8.138 ns:
 
 The grade's tree, schedule and results are in the clocking document and
 the run records 17 to 20.
+
+Release 1.3: spare cells
+------------------------
+
+Release 1.3 lays out release 1.2's netlist again in the same floorplan, with
+clusters of spare cells for changes made on Metal1 to Metal5 alone, and is
+signed off at 8.138 ns and at 8.70 ns from one database.  Its budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+   * - spare area
+     - 32 clusters of 314 um2 (20 cells) = 10,045 um2, 2.3% of the netlist's
+       cell area; starting utilization 52.02% + 0.29 = 52.31%, inside 52%
+       plus or minus 0.5 points
+   * - reach
+     - a grid of 252.9 um x 252.6 um puts a complete cluster within 250 um
+       (Manhattan) of every logic cell outside the pin channels
+   * - first change (release 1.4, ``dec_held``)
+     - one flop and five gates of its own on the synthesized netlist
+       (design review H1); the two clusters nearest the ``ERROR`` register
+       hold it twice
+   * - clock tree
+     - 64 more sinks (61 on ``clk_core``, 3 on ``clk_cfg``), 1.2% of the
+       registers, balanced with the rest
+   * - timing at 8.70 ns
+     - every budget is a share of the period and every minimum port delay is
+       0, so the grade's layout meets release 1.0's constraints with more
+       setup slack and the same hold
+
+The layout, grid and coverage are in the floorplan document, and the run
+records 21 and 22 give the results.

@@ -474,3 +474,27 @@ runs ``lock``, ``design`` and ``bench`` of the grade's configuration: 12 of
 takes 1,971 cycles at 8.70 ns).  Coverage, mutants, gate simulation,
 equivalence and the RTL check of the grade run in its full sign-off (run
 20).
+
+Release 1.3 testbench
+---------------------
+
+Release 1.3 has release 1.2's netlist and function, so both of its sign-off
+configurations run release 1.1's locked bench: ``harq_combiner_spares``
+through the grade's design JSON at 8.138 ns, and
+``harq_combiner_spares_115m`` through release 1.1's at 8.70 ns.  The spare
+cells add no function.  Their gates have open outputs, and their flops take
+a constant ``D`` and reach only the shift inputs of the scan chains, so the
+bench, the coverage, the mutants and the equivalence with ``scan_en`` at 0
+see the same logic as in release 1.2.  The spare flops are checked in scan
+shift by the project's shift simulation, which runs every chain of release
+1.3's final database.  ``make test-function-spares`` runs ``lock``,
+``design`` and ``bench`` of both configurations.  CI does not run it,
+because it repeats the grade's and release 1.1's bench runs on the same
+design files, and it runs in the full sign-off of both configurations.
+
+The planned release 1.4 change (``ERROR`` bit 6 ``dec_held``) is a patch in
+``eco/dec_held/`` that no configuration uses yet.  Its synthesis and count
+are run by ``make -f eco/dec_held/count.mk dec-held-count``, and
+``dec-held-bench`` runs the locked bench on the patched RTL, where 8 of the
+12 runs fail on the new bit: the locked bench expects bit 6 to read 0.  The
+bench change belongs to release 1.4.
