@@ -54,7 +54,7 @@ SIGNOFF_RUNS := full:$(CONFIG) saturation:$(ECO_CONFIG) grade:$(GRADE_CONFIG) sp
 SIGNOFF_CHECKS := checks:full eco-checks:saturation grade-checks:grade spares-checks:spares \
 	spares-checks-115m:spares_115m
 signoff_all = delay=0; for run in $(SIGNOFF_RUNS); do \
-		{ sleep $$delay; signoff run $${run#*:} -j $(SIGNOFF_EACH_JOBS) $(1) --out build/signoff/$${run%%:*}$(2) \
+		{ sleep $$delay; signoff run $${run\#*:} -j $(SIGNOFF_EACH_JOBS) $(1) --out build/signoff/$${run%%:*}$(2) \
 			> build/$(3)_$${run%%:*}.log 2>&1; echo $$? > build/$(3)_$${run%%:*}.exit; } & \
 		delay=$$((delay + 60)); \
 	done; wait; \
