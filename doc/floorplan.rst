@@ -617,3 +617,13 @@ south rows, which hold the block's pins under their soft blockages.  The
 spare check measures, for every logic cell outside the pin channels, the
 Manhattan distance from its centre to the nearest complete cluster, and
 fails above 250 um.  The cells inside the channels are only reported.
+
+In run 22 the farthest logic cell outside the pin channels is 248 um from a
+complete cluster on both the placed and the final database.  Inside the
+channels the farthest is 494 um on the placed database (an interface cell in
+the shared channel of banks 4 and 7) and 495 um on the final one (a hold
+buffer there).  A change at the interface cells of the shared channels
+must therefore take its spare cells from the nearest clusters outside the
+channel, up to about 500 um away.  The placed utilization is 56.00% (release
+1.2: 55.73%), and the floorplan check passes on release 1.3's placed
+database in CI (``make spares-check-placed``).

@@ -124,8 +124,27 @@ Every port budget is a share of its clock's period, so the longer period
 only relaxes setup, and hold does not depend on the period, since every
 minimum port delay is 0.  The budgets of the table in the section on
 release 1.2 therefore apply at 122.88 MHz, and release 1.0's at 115 MHz.  The
-pins and the abstract's pins are release 1.0's, and the clock insertion,
-power and drop of release 1.3 are those of its own layout (below).  ``make
+pins and the abstract's pins are release 1.0's.  What differs from release
+1.2 for the chip (run 22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - mean insertion, slow / fast: ``clk_core``, ``clk_cfg``, ``clk_dmd``
+     - 1.521 / 0.703 ns for ``clk_core``
+     - 1.456 / 0.684, 1.367 / 0.618, 1.478 / 0.638 ns
+   * - power, workload at typical
+     - 77.1 mW
+     - 77.8 mW at 122.88 MHz, 73.6 mW at 115 MHz
+   * - static drop estimate, worse rail
+     - 0.130%
+     - 0.095% at 122.88 MHz, 0.089% at 115 MHz
+   * - LEF
+     - release 1.0's pins
+     - the same 276 pins; obstructions of its own routing  ``make
 spares-views`` builds the views of release 1.3 into
 ``build/harq_combiner_spares/views/`` with the names of release 1.0's; its
 timing models and standalone constraints are written with the grade's

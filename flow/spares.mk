@@ -1,13 +1,6 @@
-# Release 1.3: release 1.2's function, netlist, constraints and pins laid out
-# again with clusters of spare cells, signed off at both clocks from one
-# database.  Run from the repository root through the top Makefile.
-#
-#   spares-final   the layout, synthesis to GDS
-#   spares-views   its hand-off views and the spare list
-#   spares-check   the spare clusters on the placed and the final database
-#   spares-checks  the project's checks on the final database
-#
-# Every stage reruns when the content of its inputs changes, as in flow.mk.
+# Release 1.3: release 1.2's netlist, constraints and pins laid out again with
+# clusters of spare cells, signed off at both clocks from one database.  Run
+# from the repository root through the top Makefile.
 
 SPARES_CONFIG := signoff/$(DESIGN)_spares.toml
 SPARES_115M_CONFIG := signoff/$(DESIGN)_spares_115m.toml
@@ -20,7 +13,7 @@ SPARES_FLOW := FLOW_DESIGN=$(GRADE_DESIGN) FLOW_BUILD=$(SPARES_BUILD) FLOW_FUNC_
 
 SPARES_TARGETS := synth floorplan place timing scan cts groute route eco final image views check-floor \
 	clocking-table readme-image
-.PHONY: spares-image spares-check spares-check-bad spares-checks spares-checks-115m spares-check-placed spares-list test-function-spares $(addprefix spares-,$(SPARES_TARGETS))
+.PHONY: spares-picture spares-check spares-check-bad spares-checks spares-checks-115m spares-check-placed spares-list test-function-spares $(addprefix spares-,$(SPARES_TARGETS))
 # the netlist is release 1.2's, so the grade's placement comes first, and
 # every other grade target waits for it, to keep two makes out of one folder
 $(addprefix spares-,$(SPARES_TARGETS)): spares-%: eco-src $(FLOW_BUILD)/4_place.odb grade-place
@@ -38,18 +31,18 @@ spares-list:
 	@echo "$$(($$(wc -l < $(SPARES_LIST)) - 1)) spare cells listed in $(SPARES_LIST)"
 
 # the picture of the routed layout with the spare cells in red, for the README
-spares-image: spares-list
+spares-picture: spares-list
 	$(or $(PYTHON_EXE),python3) flow/spare_image.py --gds $(SPARES_BUILD)/final.gds --spares $(SPARES_LIST) \
 		--output runs/layout_spares.png
 
-# the project's checks on the final database with the grade's constraints,
-# schedule and planned insertion; the spare check reads the placed database,
-# and the final one where it exists
+# the spare check on the placed database, and on the final one where it exists
 spares-check:
 	$(MAKE) -f checks/checks.mk spares CHECKS_OUT=build/checks/spares \
 		CHECK_SPARE_ODBS="$(SPARES_BUILD)/4_place.odb $(wildcard $(SPARES_BUILD)/final.odb)" \
 		CHECK_CHAINS=$(SPARES_BUILD)/scan_chains.txt CHECK_GRADE_SETTINGS="$(SPARES_SETTINGS)"
 
+# the project's checks on the final database with the grade's constraints,
+# schedule and planned insertion, and the spare check
 spares-checks:
 	$(MAKE) checks CHECKS_OUT=build/checks/spares CHECK_ODB=$(SPARES_BUILD)/final.odb \
 		CHECK_GDS=$(SPARES_BUILD)/final.gds CHECK_SYNTH=$(SPARES_BUILD)/synth.v \

@@ -199,6 +199,24 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2)
+   * - 21
+     - 54a180b, release 1.3 (development)
+     - sign-off without the record
+     - 0.178
+     - 0
+     - 0.011
+     - 0
+     - 0
+     - 646,220
+   * - 22
+     - 467539b (sign-off recipe of 500788e), releases 1.0 to 1.3
+     - sign-off, release bars
+     - 0.172 (1.0, 1.1), 0.245 (1.2), 0.178 (1.3)
+     - 0
+     - 0.024 (1.0, 1.1), 0.020 (1.2), 0.011 (1.3)
+     - 0
+     - 0
+     - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2), 646,220 (1.3)
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -223,4 +241,8 @@ first ``make -j2 release`` of all three releases from a clean checkout,
 stopped in the flows: two parallel sub-makes of the grade wrote one hash
 file (``mv: cannot stat 'build/harq_combiner_122m88/hashes/synth.sha.new'``),
 so the grade's later targets now wait for its layout.  Run 20 is the release
-run of all three releases from a clean checkout.
+run of all three releases from a clean checkout.  Run 21 is release 1.3's
+development layout, with the grade's netlist placed again around 32 spare
+clusters; its sign-off failed the supply grid and the drop on the spares'
+open supply pins, which the release run's scripts connect.  Run 22 is the
+release run of all four releases from a clean checkout.

@@ -47,3 +47,35 @@ harq_combiner_saturation,setup_slack_ns,0.171567
 harq_combiner_saturation,synth_cells,28800
 harq_combiner_saturation,timed_endpoints,29345
 harq_combiner_saturation,wire_length_um,2.96633e+06
+harq_combiner_spares,bench_handoff_cycles,1933
+harq_combiner_spares,bench_lane_rate,1
+harq_combiner_spares,cell_area_um2,646220
+harq_combiner_spares,core_area_um2,3.44943e+06
+harq_combiner_spares,die_area_um2,3.53206e+06
+harq_combiner_spares,die_aspect,1.4923
+harq_combiner_spares,excepted_endpoints,6904
+harq_combiner_spares,exceptions,10
+harq_combiner_spares,hold_slack_ns,0.011479
+harq_combiner_spares,max_delays_ns,8.138
+harq_combiner_spares,period_ns,8.138
+harq_combiner_spares,power_mw,77.8155
+harq_combiner_spares,setup_slack_ns,0.177889
+harq_combiner_spares,synth_cells,28800
+harq_combiner_spares,timed_endpoints,29454
+harq_combiner_spares,wire_length_um,3.00529e+06
+harq_combiner_spares_115m,bench_handoff_cycles,1971
+harq_combiner_spares_115m,bench_lane_rate,1
+harq_combiner_spares_115m,cell_area_um2,646220
+harq_combiner_spares_115m,core_area_um2,3.44943e+06
+harq_combiner_spares_115m,die_area_um2,3.53206e+06
+harq_combiner_spares_115m,die_aspect,1.4923
+harq_combiner_spares_115m,excepted_endpoints,6904
+harq_combiner_spares_115m,exceptions,10
+harq_combiner_spares_115m,hold_slack_ns,0.011479
+harq_combiner_spares_115m,max_delays_ns,8.7
+harq_combiner_spares_115m,period_ns,8.7
+harq_combiner_spares_115m,power_mw,73.5812
+harq_combiner_spares_115m,setup_slack_ns,0.37379
+harq_combiner_spares_115m,synth_cells,28800
+harq_combiner_spares_115m,timed_endpoints,29454
+harq_combiner_spares_115m,wire_length_um,3.00529e+06

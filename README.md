@@ -5,18 +5,21 @@ modem. It descrambles soft values from the demodulator with each user's long
 code, de-interleaves them into per-packet 8-bit accumulators held in eight
 two-port SRAM banks, and streams combined packets to the turbo decoder. It is
 implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
-`RM_IHPSG13_2P_512x32_c2_bm_bist` macros and four accumulate lanes, and as a
-speed grade at 8.138 ns (122.88 MHz) in the same outline and pins.
+`RM_IHPSG13_2P_512x32_c2_bm_bist` macros and four accumulate lanes, as a
+speed grade at 8.138 ns (122.88 MHz) in the same outline and pins, and as
+that grade laid out again with clusters of spare cells for metal-only
+changes, signed off at both clocks.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0, 1.1 and 1.2 are signed off** (run 20, `make release` from a clean checkout of commit 428e35d).
+**Status: releases 1.0, 1.1, 1.2 and 1.3 are signed off** (run 22, `make release` from a clean checkout of commit 467539b, sign-off recipe of 500788e).
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
-| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16 and 20 | SIGNOFF PASS, also with `--release` |
-| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 20 | SIGNOFF PASS, also with `--release` |
-| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20 | SIGNOFF PASS, also with `--release` |
+| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16, 20 and 22 | SIGNOFF PASS, also with `--release` |
+| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 20 and 22 | SIGNOFF PASS, also with `--release` |
+| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20, again in 22 | SIGNOFF PASS, also with `--release` |
+| 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e | 22 | SIGNOFF PASS in both configurations, also with `--release` |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -63,10 +66,36 @@ releases with `make release` in a clean checkout of commit 428e35d
 three sign-off runs with `--record` and with `--release` gave SIGNOFF PASS,
 `make checks`, `make eco-checks` and `make grade-checks` passed, the
 hand-off views of the three releases were built, and the final DEF of
-releases 1.0 and 1.1 came out byte-identical to run 16's. Later commits
-change only documents and records.
+releases 1.0 and 1.1 came out byte-identical to run 16's. Run 22 rebuilt
+the three with release 1.3's scripts and gave the same verdicts and final
+DEF byte-identical to run 20's.
 
 ![layout of release 1.2](runs/layout_122m88.png)
+
+Release 1.3 is release 1.2's synthesized netlist (copied, not synthesized
+again) placed and routed again in the same floorplan, with the grade's
+constraints and skew schedule, after 32 clusters of 20 spare cells have been
+fixed in the core (`flow/spares.mk`, `flow/spares.tcl`,
+`flow/spare_clusters.tcl`). A cluster holds two scan flops, two each of
+`nand2`, `nor2`, `inv` and `antennanp`, one each of `a21oi`, `o21ai`,
+`mux2`, `xor2`, `buf_4` and `dlygate4sd3`, and two tie cells of each kind;
+the gates' inputs are tied in the cluster and their outputs open, and the
+flops are sinks of the clock tree and stitched into the scan chains. The
+clusters stand on a grid of about 250 um, so that every logic cell outside
+the pin channels has a complete cluster within 250 um; the project's spare
+check (`make spares-check`) measures that and every tie, output, clock and
+chain. One database is signed off with the grade's limits at 8.138 ns
+(`signoff/harq_combiner_spares.toml`) and with release 1.0's limits and
+release 1.1's constraints and bench at 8.70 ns
+(`signoff/harq_combiner_spares_115m.toml`); both freeze ports, pins, pin
+order and outline against release 1.0's final database. Run 21 made the
+development layout (`runs/21_spares_layout.rst`) and run 22 rebuilt all
+four releases with `make release` (`runs/22_release_1_3.rst`). The first
+metal-only change, release 1.4's `ERROR` bit 6 `dec_held`, is sized by a
+patch and a count in `eco/dec_held/` (one flop and five gates); no
+configuration uses it yet.
+
+![layout of release 1.3, the spare cells in red](runs/layout_spares.png)
 
 ## Targets and results
 
@@ -148,6 +177,35 @@ the layout of run 18b.
 | lane rate, hand-off (bench workload at 8.138 ns) | >= 0.99; <= 191,000 cycles | 1.000; 1,971 | 1.000; 1,933 cycles |
 | power, workload at typical | plan: about 76 mW | 71.6 mW | 77.1 mW (macros 35.7 mW, clock 15.4 mW) |
 
+### Release 1.3
+
+Figures are from run 22 (`make release` in a clean checkout of commit
+467539b, sign-off recipe of 500788e): sign-off of both configurations on release 1.3's database,
+`make spares-checks` (the grade's constraints) and `make spares-checks-115m`
+(the clock checks with release 1.0's constraints), with extracted parasitics
+and 5% OCV. The clock figures are the project's checks', and hold, power and
+the clock checks do not depend on the period.
+
+| target | specification or plan | release 1.2 at 8.138 ns | release 1.3 at 8.138 ns | release 1.3 at 8.70 ns |
+|---|---|---|---|---|
+| setup, slow corner | slack >= 0 | +0.245 ns | +0.178 ns (func); shift +4.869 ns | +0.374 ns (func); shift +5.431 ns |
+| hold, all corners and both modes | slack >= 0 | +0.020 ns | +0.011 ns (shift, fast, `dec_data[23]` output); func +0.037 ns fast, +0.065 ns slow | the same |
+| `dec_*` output setup, func, slow | slack >= 0 | +0.245 ns | +0.439 ns | +0.618 ns |
+| `dec_ready` setup, func, slow / hold, func, fast | slack >= 0 | +0.255 / +0.204 ns | +0.194 / +0.183 ns | +0.374 / +0.183 ns |
+| skew among flops outside the schedule | <= 0.6 ns (design limit 0.45 ns) | 0.416 ns | 0.349 ns | the same |
+| insertion delay, offsets included | <= 2.7 ns | 1.718 ns | 1.652 ns slow, 0.801 ns fast | the same |
+| `clk_core` mean insertion | plan: 1.50 ns (grade), 2.2 ns (release 1.0) | 1.521 ns | 1.456 ns | the same |
+| scheduled offsets against the schedule | within 150 ps (design limit 100 ps) | 94 ps | 54 ps | the same |
+| hold buffers | < 8% of cell area | 0.98% | 0.95% (377 cells, 6,156 of 646,220 um2) | the same |
+| starting utilization, spares counted | 52% +- 0.5 points | 52.02% | 52.31% (10,045 um2 of spares) | the same |
+| spare clusters | about 26, within 250 um of every logic cell outside the pin channels | | 32 complete clusters, farthest cell 248 um (495 um inside the channels) | the same |
+| spare flops | clocked, stitched into their chains | | 64 (61 on `clk_core`, 3 on `clk_cfg`), every one in its clock's chain; scan shift of 5,314 flops | the same |
+| outline, pins, pin order | release 1.0's | frozen check passes | frozen check passes; the LEF's 276 pins equal release 1.2's | the same |
+| static IR drop | <= 3% per rail | 0.130% | 0.095% (VSS; estimate, fed as release 1.0's) | 0.089% |
+| DRC, LVS, antennas | clean | clean | 0 markers, LVS clean, 0 | the same |
+| bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 of 12; 100%, 99.2%; 29/30, 19/20 | the same, at 8.138 ns | 12 of 12 at 8.70 ns; the same |
+| power, workload at typical | | 77.1 mW | 77.8 mW | 73.6 mW |
+
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
 logic cells, so the planned size is corrected to that figure and nothing
@@ -172,7 +230,15 @@ by class; synthesis (0% growth), the floorplan, macros, grid and pins as
 release 1.0's; the lower clock tree; routing, ECO stage, fill, GDS and
 extraction; every `signoff` check with and without the release bars; the
 project's checks on its database; its
-hand-off views; the design review rows G1 and G2.
+hand-off views; the design review rows G1 and G2. For release 1.3: the
+sizing of the first metal-only change (`eco/dec_held`, one flop and five
+gates), the spare clusters (32, 640 cells, fixed before global placement,
+gates and ties `dont_touch`, flops on the trees and in the chains), the
+spare check with its two failing bad inputs, both sign-off configurations
+with the frozen table, the layout through GDS and extraction, every
+`signoff` check at both clocks with and without the release bars, the
+project's checks, the hand-off views with the spare list, and the design
+review rows H1 to H5 (H5's antenna use is release 1.4's).
 
 Open and weak (release 1.0, and 1.1 where the same):
 - Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
@@ -243,6 +309,39 @@ Release 1.2, open and weak:
   and, like release 1.0's, assumes feeds on every TopMetal1 strap. Its
   cause was not looked into.
 
+Release 1.3, open and weak:
+- The least hold margin is the shift-mode output hold of `dec_data[23]` at
+  the fast corner, +0.011 ns (release 1.2: +0.020 ns on `dec_tag[0]`); the
+  east registers arrive 0.155 ns before the mean there and drive their pins
+  through `sg13g2_buf_1`.
+- Setup at the slow corner is +0.178 ns at 8.138 ns (release 1.2: +0.245 ns),
+  set by a clock-gate enable in the long-code generator, and `dec_ready`
+  setup is +0.194 ns (release 1.2: +0.255 ns) because the east registers
+  that capture it arrive 0.042 ns earlier. Both come from the new placement
+  and tree; no trial tried to recover them.
+- The `dec_ready` hold at the fast corner keeps 0.133 ns above its 50 ps
+  margin; the hold cells were not sized again after routing.
+- A cluster has two tie cells of each kind, not one as planned: its 29 tied
+  inputs exceed the fanout of 8 that one tie cell may drive.
+- The interface cells in the shared pin channels of banks 2/3 and 4/7 are
+  up to 495 um from a cluster (the reach rule covers the cells outside the
+  channels, finding H4); the four port gaps between the row banks count as
+  pin channels too.
+- No spare flop is on `clk_dmd`; a change in that domain needs a `clk_core`
+  flop behind the FIFO's crossing or a rewired clock pin.
+- The spare diodes (H5) and the count of release 1.4's change are checked
+  only by the spare check's cell count and the synthesis count; release
+  1.4's own antenna and DRC checks are not run yet. The `dec_held` patch
+  fails 8 of the locked bench's 12 runs, which expect bit 6 to read 0 (the
+  bench change belongs to release 1.4).
+- `make test-function-spares` (lock, design and bench of both
+  configurations) is not in CI; they run in the full sign-off.
+- Run 22 is two invocations of `make release` in one clean checkout: the
+  first built every flow and view and stopped at the sign-off recipe on a
+  quoting fault, the second, after the fix, reused those results.
+- The static drop of release 1.3 is 0.095%, lower than release 1.2's
+  0.130%; its cause was not looked into, and both are estimates.
+
 RTL freeze: the RTL is frozen at the commit that first carries this line,
 and locked at release 1.0. Release 1.1's RTL change is a patch in
 `eco/saturation/`, which make applies to a copy.
@@ -263,14 +362,21 @@ release 1.0 RTL, on a sum of -128 where -127 is wanted), the formal proofs (`mak
 SymbiYosys), the flow through global placement (it
 stops on an unconstrained endpoint, a constraint that matches nothing, an
 illegal macro or an unconnected supply), `signoff run --early` on the
-placed database, the floorplan check, and the grade's flow through
+placed database, the floorplan check, the grade's flow through
 placement with its floorplan check (`make grade-check-floor`: the 52%
 starting utilization, the macros, channels and pins on the grade's placed
-database). So CI runs, for release 1.0: lock, design, bench, coverage,
-mutants, proofs, placement, `--early` and the floorplan check; for release
-1.1: lock, design, bench, coverage, mutants and the 1.1 bench's failure on
-the 1.0 RTL; for release 1.2: lock, design, bench and the floorplan check
-of its placement. `signoff` is a tool that the
+database), and release 1.3's placement with its floorplan check and the
+spare check on the placed database (`make spares-check-placed`). So CI
+runs, for release 1.0: lock, design, bench, coverage, mutants, proofs,
+placement, `--early` and the floorplan check; for release 1.1: lock,
+design, bench, coverage, mutants and the 1.1 bench's failure on the 1.0
+RTL; for release 1.2: lock, design, bench and the floorplan check of its
+placement; for release 1.3: the floorplan check and the spare check of its
+placement (its lock, design and bench are those of releases 1.1 and 1.2 and
+run in its full sign-off, `make test-function-spares` runs them alone). Dry
+runs of `.ci/run` on a clean clone passed in 17.7 minutes (commit 8059d6b,
+the first with the spare placement in `make test`, beside run 21's flow)
+and 16.2 minutes (commit 2558a75, beside run 22). `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
 OpenROAD, Verilator, Icarus Verilog and KLayout.
 
@@ -278,8 +384,12 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the three releases from a clean checkout, the full `signoff run` with `--record` on each configuration, `make checks`, `make eco-checks` and `make grade-checks` |
-| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, and then `signoff run --release` on the three configurations (run 20 used `make -j2 release THREADS=8`) |
+| `make signoff` | the four releases from a clean checkout, the full `signoff run` with `--record` on each of the five configurations, `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks` and `make spares-checks-115m` |
+| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make spares-list`, and then `signoff run --release` on the five configurations (run 22 used `make -j2 release THREADS=8`) |
+| `make spares-final`, and `spares-` before any flow target | release 1.3's flow in `build/harq_combiner_spares`, from release 1.2's netlist |
+| `make spares-views`, `make spares-list`, `make spares-picture` | release 1.3's hand-off views, its spare list, and the README's picture with the spares in red |
+| `make spares-check`, `make spares-check-bad`, `make spares-checks`, `make spares-checks-115m` | the spare check on the placed and final databases, the same on two bad databases that must fail it, the project's checks on release 1.3, and its clock checks with release 1.0's constraints |
+| `make -f eco/dec_held/count.mk dec-held-count` | release 1.4's `dec_held` patch synthesized in `build/dec_held` and its logic difference counted by cell kind (no configuration uses it) |
 | `make grade-start-timing` | release 1.1's routed database timed by the sign-off command with the grade's configuration, sorted into the plan's classes (run 17) |
 | `make grade-synth`, `make grade-place`, `make grade-final`, and `grade-` before any flow target | the grade's flow in `build/harq_combiner_122m88` |
 | `make grade-views`, `make grade-checks`, `make grade-clocking-table FLOW_RUN='run NN'` | the grade's hand-off views, the project's checks on its database, and its schedule table in `doc/clocking.rst` |
@@ -322,6 +432,12 @@ grade-views` those of release 1.2 into `build/harq_combiner_122m88/views/`,
 from the grade's database (its standalone constraints from
 `sdc/func_122m88.sdc` and `sdc/shift_122m88.sdc`, its schedule from
 `flow/skew_schedule_122m88.csv`).
+
+`make spares-views` builds the views of release 1.3 into
+`build/harq_combiner_spares/views/` (its constraints and schedule are the
+grade's), and `make spares-list` adds `harq_combiner_spare_list.csv` there:
+one line for each spare cell with its cluster, instance, cell, lower-left
+corner in um, and for the flops the clock, scan chain and position.
 
 `doc/integration.rst` describes how the chip takes the block.
 
