@@ -375,8 +375,9 @@ placement; for release 1.3: the floorplan check and the spare check of its
 placement (its lock, design and bench are those of releases 1.1 and 1.2 and
 run in its full sign-off, `make test-function-spares` runs them alone). Dry
 runs of `.ci/run` on a clean clone passed in 17.7 minutes (commit 8059d6b,
-the first with the spare placement in `make test`, beside run 21's flow)
-and 16.2 minutes (commit 2558a75, beside run 22). `signoff` is a tool that the
+the first with the spare placement in `make test`, beside run 21's flow),
+16.2 minutes (commit 2558a75, beside run 22) and 16.4 minutes (commit
+bef914f, alone on the machine). `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
 OpenROAD, Verilator, Icarus Verilog and KLayout.
 
