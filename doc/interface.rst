@@ -468,7 +468,8 @@ with SLVERR.  Read-only registers ignore writes with OKAY.
      - 0
      - bit 0 ``desc_illegal``, bit 1 ``desc_dropped``, bit 2
        ``subpacket_dropped``, bit 3 ``sop_missing``, bit 4
-       ``subpacket_short``, bit 5 ``subpacket_cut``
+       ``subpacket_short``, bit 5 ``subpacket_cut``, bit 6 ``dec_held``
+       (release 1.4 and later, below); bits 31:7 read 0
    * - 0x00C
      - ``ERROR_COUNT``
      - RO
@@ -517,8 +518,19 @@ with SLVERR.  Read-only registers ignore writes with OKAY.
      - 0
      - STATE[u] bits 41:32 in bits 9:0
 
-An error event is one setting of one ``ERROR`` bit.  The counters are
-cleared by ``rst_core_n`` alone.
+An error event is one setting of one of ``ERROR`` bits 0 to 5.  The counters
+are cleared by ``rst_core_n`` alone.
+
+Release 1.4 adds ``ERROR`` bit 6, ``dec_held``, a status bit and not an error
+event.  It is set at the ``clk_core`` edge after a cycle in which the
+readout's registered copies of the decoder port show ``dec_valid`` high and
+``dec_ready`` low, so it rises on the second ``clk_core`` edge after a cycle in
+which the decoder holds a word at the pins.  Like bits 0 to 5 it is cleared by
+writing 1 to it (a write of 0 changes nothing), a set in the same cycle as a
+write of 1 wins, and ``rst_core_n`` clears it.  ``ERROR_COUNT`` does not count
+it.  Because the bit sets in normal operation whenever the decoder applies back
+pressure, software that tests ``ERROR`` for a fault must mask bit 6.  Releases
+1.0 to 1.3 read bit 6 as 0; every release reads bits 31:7 as 0.
 
 Resets
 ------
