@@ -14,6 +14,17 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# cells that a metal-only change uses
+set used {}
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    source flow/eco_dec_held_map.tcl
+    foreach row [read_map $::env(SPARE_MAP)] {
+        if {[dict get $row net] ne [dict get $row release_1_3_net]} {
+            dict set used [dict get $row instance] 1
+        }
+    }
+}
+
 set rows {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
@@ -29,14 +40,18 @@ foreach inst [$block getInsts] {
         }
         lassign [dict get $chains [$inst getName]] chain position
     }
-    lappend rows [list $cluster [$inst getName] $master [format %.2f $x] [format %.2f $y] $clock $chain $position]
+    set row [list $cluster [$inst getName] $master [format %.2f $x] [format %.2f $y] $clock $chain $position]
+    if {[llength [dict keys $used]]} {
+        lappend row [expr {[dict exists $used [$inst getName]] ? "used" : ""}]
+    }
+    lappend rows $row
 }
 if {![llength $rows]} {
     error "no spare cells in $build/final.odb"
 }
 
 set output [open $::env(SPARE_LIST).new w]
-puts $output "cluster,instance,cell,x_um,y_um,clock,chain,position"
+puts $output "cluster,instance,cell,x_um,y_um,clock,chain,position[expr {[llength [dict keys $used]] ? ",change" : ""}]"
 foreach row [lsort -index 1 $rows] {
     puts $output [join $row ,]
 }
