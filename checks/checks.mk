@@ -18,6 +18,8 @@ CHECK_FUNC_SDC ?= sdc/func.sdc
 CHECK_SCHEDULE ?= flow/skew_schedule.csv
 CHECK_GRADE_SETTINGS ?=
 CHECK_TIMEOUT ?= 1800
+# plusargs of the reset simulation, such as +read_error where a release adds an ERROR bit
+CHECK_RESET_ARGS ?=
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # the specification's limits
@@ -133,7 +135,7 @@ reset_x_synth: $(CHECKS_CELLS)
 	$(call check_run,reset_x,reset_x_synth,mkdir -p $(CHECKS_OUT)/reset \
 		&& iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o $(CHECKS_OUT)/reset/synth.vvp \
 		checks/reset_x_tb.v $(CHECK_SYNTH) $(CHECKS_MODELS) \
-		&& timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS_OUT)/reset/synth.vvp +netlist=$(CHECK_SYNTH))
+		&& timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS_OUT)/reset/synth.vvp +netlist=$(CHECK_SYNTH) $(CHECK_RESET_ARGS))
 
 reset_x_final: $(CHECKS_CELLS)
 	$(call check_run,reset_x,reset_x_final,mkdir -p $(CHECKS_OUT)/reset \
@@ -141,12 +143,15 @@ reset_x_final: $(CHECKS_CELLS)
 		$(CHECKS_OPENROAD) checks/write_netlist.tcl \
 		&& iverilog -g2012 -DFUNCTIONAL -s reset_x_tb -o $(CHECKS_OUT)/reset/final.vvp \
 		checks/reset_x_tb.v $(CHECKS_OUT)/reset/final.v $(CHECKS_MODELS) \
-		&& timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS_OUT)/reset/final.vvp +netlist=$(CHECK_ODB))
+		&& timeout $(CHECK_TIMEOUT) vvp -n $(CHECKS_OUT)/reset/final.vvp +netlist=$(CHECK_ODB) $(CHECK_RESET_ARGS))
 
 # the spare clusters of every database given, with the settings that placed them
 CHECK_SPARE_ODBS ?=
+CHECK_SPARE_MAP ?=
+CHECK_SPARE_MAP_ODBS ?=
 spares:
 	$(call check_run,spares,spares,FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" CHECK_SPARE_ODBS="$(CHECK_SPARE_ODBS)" \
+		CHECK_SPARE_MAP=$(CHECK_SPARE_MAP) CHECK_SPARE_MAP_ODBS="$(CHECK_SPARE_MAP_ODBS)" \
 		CHECK_CHAINS=$(CHECK_CHAINS) $(CHECKS_OPENROAD) checks/spares.tcl)
 
 # the clock slew is measured only where an SDC limits it
@@ -163,9 +168,11 @@ CHECK_BAD := $(CHECKS_OUT)/bad
 spares-bad:
 	@mkdir -p $(CHECK_BAD)
 	@FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" CHECK_ODB=$(firstword $(CHECK_SPARE_ODBS)) CHECK_BAD=$(CHECK_BAD) \
+		CHECK_SPARE_MAP=$(CHECK_SPARE_MAP) \
 		$(CHECKS_OPENROAD) checks/spares_bad.tcl > $(CHECK_BAD)/make.log 2>&1 || { tail -n 5 $(CHECK_BAD)/make.log; exit 1; }
-	@for bad in missing_cluster design_tie; do \
-		if $(CHECKS_MAKE) spares CHECKS_OUT=$(CHECK_BAD)/$$bad CHECK_SPARE_ODBS=$(CHECK_BAD)/$$bad.odb; then \
+	@for bad in missing_cluster design_tie $(if $(CHECK_SPARE_MAP),map_tie); do \
+		if $(CHECKS_MAKE) spares CHECKS_OUT=$(CHECK_BAD)/$$bad CHECK_SPARE_ODBS=$(CHECK_BAD)/$$bad.odb \
+			$(if $(CHECK_SPARE_MAP),CHECK_SPARE_MAP=$(CHECK_SPARE_MAP) CHECK_SPARE_MAP_ODBS=$(CHECK_BAD)/$$bad.odb); then \
 			echo "the spare check passed $$bad.odb"; exit 1; \
 		fi; \
-	done; echo "the spare check failed both bad databases"
+	done; echo "the spare check failed every bad database"

@@ -16,6 +16,8 @@ module reset_x_tb;
     reg rst_core_n = 1'b0;
     reg rst_cfg_n = 1'b0;
     reg rst_dmd_n = 1'b0;
+    reg [11:0] araddr = 12'd0;
+    reg arvalid = 1'b0;
 
     wire        dmd_ready;
     wire        desc_ready;
@@ -63,8 +65,8 @@ module reset_x_tb;
         .s_axi_bresp   (s_axi_bresp),
         .s_axi_bvalid  (s_axi_bvalid),
         .s_axi_bready  (1'b1),
-        .s_axi_araddr  (12'd0),
-        .s_axi_arvalid (1'b0),
+        .s_axi_araddr  (araddr),
+        .s_axi_arvalid (arvalid),
         .s_axi_arready (s_axi_arready),
         .s_axi_rdata   (s_axi_rdata),
         .s_axi_rresp   (s_axi_rresp),
@@ -136,6 +138,22 @@ module reset_x_tb;
                     seen_bad[bit_index] = 1'b1;
                     if (first_bad < 0) first_bad = cycle;
                 end
+            end
+        end
+
+        // ERROR read back, where a release adds a bit to it
+        if ($test$plusargs("read_error")) begin
+            @(posedge clk_cfg);
+            araddr <= 12'h008;
+            arvalid <= 1'b1;
+            @(posedge clk_cfg);
+            while (s_axi_arready !== 1'b1) @(posedge clk_cfg);
+            arvalid <= 1'b0;
+            while (s_axi_rvalid !== 1'b1) @(posedge clk_cfg);
+            $display("  ERROR = %h, response %b", s_axi_rdata, s_axi_rresp);
+            if (^{s_axi_rdata, s_axi_rresp} === 1'bx || s_axi_rresp !== 2'b00 || s_axi_rdata !== 32'h0) begin
+                unknown = unknown + 1;
+                if (first_bad < 0) first_bad = WATCH_CYCLES;
             end
         end
 

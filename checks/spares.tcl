@@ -21,6 +21,26 @@ foreach master [join $spare_cells] {
 }
 set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
 
+# a metal-only change's map: its pins on their nets, in the databases that
+# carry it
+set mapped {}
+set map_odbs {}
+if {[info exists ::env(CHECK_SPARE_MAP)] && $::env(CHECK_SPARE_MAP) ne ""} {
+    source flow/eco_dec_held_map.tcl
+    if {![file readable $::env(CHECK_SPARE_MAP)]} {
+        fail "cannot read $::env(CHECK_SPARE_MAP)"
+    }
+    foreach row [read_map $::env(CHECK_SPARE_MAP)] {
+        if {[dict get $row net] ne [dict get $row release_1_3_net]} {
+            dict set mapped "[dict get $row instance]/[dict get $row pin]" [dict get $row net]
+        }
+    }
+    set map_odbs $::env(CHECK_SPARE_MAP_ODBS)
+    if {![dict size $mapped] || ![llength $map_odbs]} {
+        fail "a map without changed pins or without a database"
+    }
+}
+
 # the clock port or the port behind buffers
 proc source_port {net} {
     while {![llength [$net getBTerms]]} {
@@ -97,11 +117,33 @@ proc chain_entries {path} {
 
 proc check_database {path} {
     global wanted tie_masters scan_flop spare_cluster_count spare_reach spare_span spare_config_clusters first_places
+    global mapped map_odbs
     upvar problems problems
     set db [odb::dbDatabase_create]
     odb::read_db $db $path
     set block [[$db getChip] getBlock]
     puts "  $path"
+
+    # mapped pins
+    set changed {}
+    if {$path in $map_odbs} {
+        dict for {pin net} $mapped {
+            lassign [split $pin /] name term
+            set inst [$block findInst $name]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
+            if {$iterm eq "NULL"} {
+                lappend problems "mapped pin $pin is not in the database"
+                continue
+            }
+            set have [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+            if {$have ne $net} {
+                lappend problems "mapped pin $pin is on '$have', not on $net"
+            }
+            dict set changed $pin 1
+            dict set changed $name 1
+        }
+        puts "    [dict size $mapped] mapped pins"
+    }
 
     # clusters, each cell where the first database has it
     set first [expr {![info exists first_places]}]
@@ -193,6 +235,7 @@ proc check_database {path} {
                 if {[[$iterm getMTerm] getSigType] ni {SIGNAL ""}} continue
                 set net [$iterm getNet]
                 set pin [$inst getName]/[[$iterm getMTerm] getName]
+                if {[dict exists $changed $pin]} continue
                 if {[$iterm isInputSignal]} {
                     if {$net eq "NULL" || ![dict exists $own_ties [$net getName]]} {
                         lappend problems "$pin is not on a tie net of cluster $number"
@@ -219,6 +262,7 @@ proc check_database {path} {
         set name [$inst getName]
         regexp {^spare_(\d+)_} $name -> number
         foreach {pin level} {D tielo RESET_B tiehi} {
+            if {[dict exists $changed $name/$pin]} continue
             set net [[$inst findITerm $pin] getNet]
             set driver ""
             if {$net ne "NULL"} {
@@ -243,6 +287,12 @@ proc check_database {path} {
             lappend problems "$name/SCE is not on scan_en"
         }
         set loads [reached_pins [[$inst findITerm Q] getNet]]
+        # a used flop's Q also serves the change, and only its shift path is checked
+        if {[dict exists $changed $name]} {
+            set loads [lmap load $loads {
+                expr {[string match *dbBTerm* $load] || [[$load getMTerm] getName] eq "SCD" ? $load : [continue]}
+            }]
+        }
         foreach load $loads {
             if {[string match *dbBTerm* $load]} {
                 if {![string match scan_out* [$load getName]]} {

@@ -44,3 +44,33 @@ $pin disconnect
 $pin connect $design_tie
 $spare setDoNotTouch 1
 odb::write_db $db $out/design_tie.odb
+
+# with a map, a mapped pin left on its release 1.3 tie net
+if {[info exists ::env(CHECK_SPARE_MAP)] && $::env(CHECK_SPARE_MAP) ne ""} {
+    source flow/eco_dec_held_map.tcl
+    lassign [copy_block] db block
+    set moved ""
+    foreach row [read_map $::env(CHECK_SPARE_MAP)] {
+        if {![regexp {^spare_\d+_(low|high)_\d+$} [dict get $row release_1_3_net]]} continue
+        if {[dict get $row net] eq [dict get $row release_1_3_net]} continue
+        set inst [$block findInst [dict get $row instance]]
+        set pin [$inst findITerm [dict get $row pin]]
+        set tie [$block findNet [dict get $row release_1_3_net]]
+        foreach object [list $inst [$pin getNet] $tie] {
+            $object setDoNotTouch 0
+        }
+        set old [$pin getNet]
+        $pin disconnect
+        $pin connect $tie
+        foreach object [list $inst $old $tie] {
+            $object setDoNotTouch 1
+        }
+        set moved "[dict get $row instance]/[dict get $row pin]"
+        break
+    }
+    if {$moved eq ""} {
+        error "the map moves no pin off a tie net"
+    }
+    puts "$moved back on its tie net"
+    odb::write_db $db $out/map_tie.odb
+}
