@@ -272,6 +272,27 @@ fails when:
 The farthest logic cell inside the pin channels is reported with its
 distance.
 
+Metal-only change
+-----------------
+
+``make dec-held-checks`` runs every check above on release 1.4's database
+(``build/harq_combiner_dec_held``) as ``make spares-checks`` does on release
+1.3's, with three additions.  The spare check reads the ECO map
+(``CHECK_SPARE_MAP``): on the databases that ``CHECK_SPARE_MAP_ODBS`` names,
+each mapped pin must be on its mapped net, and the checks of the list above
+skip the mapped pins alone, so every other spare pin is held to release
+1.3's rules.  A used flop's ``Q`` is checked only for its shift path.  The
+reset simulation runs with ``+read_error``: after the 200 cycles it reads
+``ERROR`` over the AXI slave and fails unless the data and response are known
+and the data is 0, which covers bit 6 and its read path.  Last, ``make
+dec-held-masks`` writes the changed-mask list from a per-layer XOR of release
+1.3's and release 1.4's GDS (``flow/mask_diff.py``, layer names from the kit's
+layer properties) and fails if a mask outside Metal1, Via1, Metal2, Via2 and
+Metal3 differs, or if a file, the top cell or a layer name is missing.  Every
+layer with its own name counts as a mask, marker layers included.
+``make dec-held-checks-115m`` repeats clock_skew, insertion and offsets with
+release 1.0's constraints.
+
 Failure runs
 ------------
 
@@ -334,3 +355,17 @@ an instance renamed.
      - the same database with input A of ``spare_03_nand2_2_0`` moved to a
        tie net of the design
      - ``spare_03_nand2_2_0/A is not on a tie net of cluster 03``
+   * - reset_x_synth with ``+read_error``
+     - release 1.4's synthesized netlist with the reset pin of
+       ``u_ctrl.error_bits[6]`` tied high
+     - ``ERROR = 000000X0``, one unknown sample
+   * - spares with the map
+     - release 1.4's final database with a mapped pin moved back to its
+       release 1.3 tie net (``make dec-held-checks-bad``)
+     - ``mapped pin spare_23_inv_2_0/A is on 'spare_23_low_0', not on
+       u_readout.ready_before``
+   * - changed-mask list
+     - release 1.4's GDS with one standard cell moved by 0.48 um
+       (``make dec-held-masks-bad``)
+     - ``masks outside the allowed list changed: Activ GatPoly pSD Cont``
+

@@ -16,7 +16,12 @@ G2) changed the plan before the grade's work began.  The plan's section on
 release 1.3, spare cells for metal-only changes, was reviewed once in the
 same way from the requirements, the plan and release 1.2's records and
 scripts, and its five findings (H1 to H5) changed the plan before the spares
-were placed.  Runs named in the last column are bench runs (``+test=NAME``),
+were placed.  The plan of release 1.4, ``ERROR`` bit 6 made as a metal-only
+change in those spares, was reviewed once from the requirements, the plan,
+the RTL, release 1.3's scripts and the sign-off command's notes on frozen
+tables and ECOs, without a database, so its slacks, pin coverage and cluster
+distances were estimates; its five findings (D1 to D5) changed the plan
+before the map was written.  Runs named in the last column are bench runs (``+test=NAME``),
 Murphi models (``make model``), flow stages or sign-off checks.
 
 .. list-table::
@@ -277,3 +282,67 @@ Murphi models (``make model``), flow stages or sign-off checks.
      - every cluster holds two ``sg13g2_antennanp``
      - the spare check's cell count; release 1.4's antenna and DRC checks,
        not yet run
+   * - D1
+     - high
+     - cutting the D net of read-data bit 6 and returning it through a
+       cluster about 120 um away lengthens the path from ``reg_write``
+       through the address select and read multiplexer, one of the grade's
+       last failing groups, and taps on ``reg_write``, ``reg_addr`` or the
+       strobe load the path of release 1.3's worst setup; a metal-only change
+       cannot resize a cell to win the time back
+     - the map is applied to a copy of release 1.3's database and timed at
+       8.138 ns with estimated wires before any routing; every endpoint that
+       it cuts or loads keeps 0.1 ns of setup at the slow corner and its hold
+       at the fast corner; taps are leaf nets near the cluster (the select,
+       the no-read term and the write decode beside the ``ERROR`` bits); a
+       second spare flop behind the read-data register is the fallback, not
+       needed here: the read OR keeps 1.79 ns of estimated setup
+     - ``make dec-held-map`` (236 endpoints, none below the margin, run 23);
+       sign-off timing of both release 1.4 configurations
+   * - D2
+     - high
+     - a spare output had no net in release 1.3, so other nets' Metal2 runs
+       over it; the incremental route moves that neighbour, the restore
+       step puts it back, and the held session then cannot reach the pin
+     - every candidate pin is tested for a free Metal2 track on release
+       1.3's final database and only reachable cells are mapped (the
+       ``nand2`` of cluster 29 whose B input has none is left out); the
+       changed nets are routed in a session that holds every other net, and
+       a held neighbour at a router marker, in the session or in the check
+       of the database after it, is routed again on purpose, listed in
+       ``eco/dec_held/reroute.csv`` and counted in ``nets_rerouted``
+     - the access test in ``make dec-held-map``; the routing rounds of run
+       23; the sign-off routing check and the ``nets_rerouted`` goal
+   * - D3
+     - medium
+     - release 1.3 made the spare gates, ties and tie nets ``dont_touch``;
+       OpenROAD refuses to connect their pins, and the unchanged spare check
+       would fail every used cell
+     - the ECO stage clears ``dont_touch`` on the mapped instances and nets,
+       connects the pins and sets it again; the spare check reads the map,
+       requires each mapped pin on its mapped net and every other spare pin
+       as in release 1.3
+     - the spare check on release 1.4's database, seen to fail on a copy with
+       a mapped pin left on its tie net (``make dec-held-checks-bad``)
+   * - D4
+     - medium
+     - the bit sets in normal operation whenever the decoder holds a word,
+       while every setting of an ``ERROR`` bit was an error event, so
+       firmware of releases 1.0 to 1.3 would report a fault on every part
+     - error events are the settings of bits 0 to 5, ``ERROR_COUNT`` leaves
+       bit 6 out, and the register map and the integration notes say that
+       software testing ``ERROR`` for a fault must mask bit 6
+     - the 1.4 bench (bit 6 set with ``ERROR_COUNT`` unchanged); the interface
+       specification and the integration notes
+   * - D5
+     - medium
+     - no mask budget: with the set net at about 1.3 mm and taps rerouted
+       whole, every mask from Metal1 to Metal5 could change, which defeats
+       a metal-only change
+     - the budget is Metal1 to Metal3 with Via1 and Via2, set before the
+       map; the stage routes on Metal2 and Metal3 only and stops on any
+       shape outside the budget; every changed net lay within it in release
+       1.3 already, so Metal4 and Via3 were never needed
+     - the frozen check of both release 1.4 configurations (``layers``); the
+       changed-mask list from the per-layer XOR of the two GDS
+       (``make dec-held-masks``), seen to fail on a GDS with a moved cell

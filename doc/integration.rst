@@ -182,6 +182,60 @@ behind the FIFO's crossing, or move a spare flop's clock pin to the
 ``clk_dmd`` tree, which leaves that flop outside the tree's balance and must
 then be timed and its scan chain checked again.
 
+Release 1.4: ERROR.dec_held, metal only
+---------------------------------------
+
+Release 1.4, built in ``build/harq_combiner_dec_held``, is release 1.3's
+routed database with ``ERROR`` bit 6 ``dec_held`` made in its spare cells.  No
+cell is added, removed, moved or resized, fill and the clock tree stay, and
+only the wiring of Metal1 to Metal3 with Via1 and Via2 changes, so a chip
+that has release 1.3's base masks re-makes five masks for it: Metal1, Via1,
+Metal2, Via2 and Metal3.  The changed-mask list of the views
+(``harq_combiner_changed_masks.txt``, from a per-layer XOR of release 1.3's
+and release 1.4's GDS) names them.  Pins, abstract, timing budgets and clock
+insertion are release 1.3's, and the one database is signed off at both
+clocks as release 1.3 is (``harq_combiner_dec_held`` at 8.138 ns and
+``harq_combiner_dec_held_115m`` at 8.70 ns).
+
+Firmware must mask bit 6 when it tests ``ERROR`` for a fault.  The bit is a
+status bit that sets whenever the decoder holds a word (``dec_valid`` high and
+``dec_ready`` low), which is normal operation, while bits 0 to 5 are the error
+events that ``ERROR_COUNT`` counts.  Releases 1.0 to 1.3 read bit 6 as 0 in the
+same slot.  The interface specification gives the bit's timing.
+
+The change uses nine of the 640 spare cells (``eco/dec_held/map.csv``, copied
+to the views as ``harq_combiner_eco_map.csv``; the spare list marks them
+``used``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - cells
+     - function
+   * - 23, beside the readout
+     - ``inv_2``, ``nand2_2``
+     - the held word (low) from the readout's registered ``dec_valid`` and
+       ``dec_ready``, driven about 1.2 mm to cluster 29
+   * - 28, beside the register transfer
+     - ``o21ai_1``
+     - the bit kept unless an ``ERROR`` write clears it, from the write
+       decode and write data bit 6 of the controller
+   * - 29, beside the ``ERROR`` register
+     - ``sdfrbpq_1``, ``a21oi_2`` (as a ``nand``), ``nand2_2``, two
+       ``nor2_2``, ``inv_2``
+     - the bit, its next state, and its term ORed into the D input of the
+       controller's read-data bit 6
+
+The flop ``spare_29_sdfrbpq_1_1`` keeps its clock leaf and its place in scan
+chain 3, and takes the controller's reset from a buffer 28 um away.  The
+clusters near the register unit keep enough for a second change of the same
+size: cluster 28 all but its ``o21ai``, with cluster 29's second flop,
+``nand2``, ``mux2``, ``xor2``, ``buf_4`` and ``dlygate4sd3`` and the whole of
+clusters 27 and 30.  ``make dec-held-views`` builds release 1.3's views from
+the changed database, and ``make dec-held-list`` adds the spare list with the
+used cells marked and the map.
+
 Outline and pins
 ----------------
 
