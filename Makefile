@@ -4,12 +4,13 @@ DESIGN := harq_combiner
 CONFIG := signoff/$(DESIGN).toml
 # release 1.1, the saturation ECO on the release 1.0 layout
 ECO_CONFIG := signoff/$(DESIGN)_saturation.toml
-# release 1.2, the 122.88 MHz grade (flow/grade_122m88.mk), and release 1.3,
-# its layout again with spare cells (flow/spares.mk)
+# release 1.2, the 122.88 MHz grade (flow/grade_122m88.mk), release 1.3, its
+# layout again with spare cells (flow/spares.mk), and release 1.4, a
+# metal-only change in those cells (flow/dec_held.mk)
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
-# each of five sign-off runs side by side
-SIGNOFF_EACH_JOBS ?= 3
+# each of seven sign-off runs side by side
+SIGNOFF_EACH_JOBS ?= 2
 # a whole run writes its row to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
@@ -22,6 +23,9 @@ all: test
 -include flow/grade_122m88.mk
 # release 1.3, spare cells for metal-only changes (flow/spares.mk)
 -include flow/spares.mk
+# release 1.4, ERROR.dec_held in the spare cells (flow/dec_held.mk)
+-include flow/dec_held.mk
+-include flow/masks.mk
 -include eco/saturation/bench.mk
 -include tb/bench.mk
 -include model/model.mk
@@ -29,8 +33,8 @@ all: test
 -include proofs/proofs.mk
 
 # landing checks
-test: test-function test-function-eco test-function-grade eco-bench-release-1.0 proofs test-flow test-early \
-	check-floor grade-check-floor spares-check-placed
+test: test-function test-function-eco test-function-grade eco-bench-release-1.0 test-function-dec-held \
+	dec-held-bench-release-1.3 proofs test-flow test-early check-floor grade-check-floor spares-check-placed
 
 test-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -44,15 +48,15 @@ test-flow: place
 test-early: place
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early build/$(DESIGN)/4_place.odb
 
-# the four releases from a clean checkout, the sign-off command on each of
-# the five configurations and the project's checks on each database; the
+# the five releases from a clean checkout, the sign-off command on each of
+# the seven configurations and the project's checks on each database; the
 # sign-off runs share the machine, each a minute after the one before so
 # that their writes of the record do not meet, and each exit status waits
 # beside its report until the checks have run
 SIGNOFF_RUNS := full:$(CONFIG) saturation:$(ECO_CONFIG) grade:$(GRADE_CONFIG) spares:$(SPARES_CONFIG) \
-	spares_115m:$(SPARES_115M_CONFIG)
+	spares_115m:$(SPARES_115M_CONFIG) dec_held:$(DEC_HELD_CONFIG) dec_held_115m:$(DEC_HELD_115M_CONFIG)
 SIGNOFF_CHECKS := checks:full eco-checks:saturation grade-checks:grade spares-checks:spares \
-	spares-checks-115m:spares_115m
+	spares-checks-115m:spares_115m dec-held-checks:dec_held dec-held-checks-115m:dec_held_115m
 signoff_all = delay=0; for run in $(SIGNOFF_RUNS); do \
 		{ sleep $$delay; signoff run $${run\#*:} -j $(SIGNOFF_EACH_JOBS) $(1) --out build/signoff/$${run%%:*}$(2) \
 			> build/$(3)_$${run%%:*}.log 2>&1; echo $$? > build/$(3)_$${run%%:*}.exit; } & \
@@ -60,7 +64,7 @@ signoff_all = delay=0; for run in $(SIGNOFF_RUNS); do \
 	done; wait; \
 	for run in $(SIGNOFF_RUNS); do tail -n 3 build/$(3)_$${run%%:*}.log; done
 
-signoff: final eco-final eco-synth grade-final spares-final
+signoff: final eco-final eco-synth grade-final spares-final dec-held-final dec-held-synth
 	$(call signoff_all,$(SIGNOFF_FLAGS),,signoff)
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $${check%%:*}; echo $$? > build/checks_$${check#*:}.exit; done
 	exit $$(( $$(cat $(foreach run,$(SIGNOFF_RUNS),build/signoff_$(firstword $(subst :, ,$(run))).exit) \
@@ -74,7 +78,7 @@ eco-checks:
 
 # the release bars compare the figures with the record, which the command
 # will not write in the same run
-release: signoff views eco-views grade-views spares-views spares-list
+release: signoff views eco-views grade-views spares-views spares-list dec-held-views dec-held-list
 	$(call signoff_all,--release,_release,release)
 	exit $$(( $$(cat $(foreach run,$(SIGNOFF_RUNS),build/release_$(firstword $(subst :, ,$(run))).exit) | paste -sd+) ))
 
