@@ -492,9 +492,48 @@ shift by the project's shift simulation, which runs every chain of release
 because it repeats the grade's and release 1.1's bench runs on the same
 design files, and it runs in the full sign-off of both configurations.
 
-The planned release 1.4 change (``ERROR`` bit 6 ``dec_held``) is a patch in
-``eco/dec_held/`` that no configuration uses yet.  Its synthesis and count
-are run by ``make -f eco/dec_held/count.mk dec-held-count``, and
-``dec-held-bench`` runs the locked bench on the patched RTL, where 8 of the
-12 runs fail on the new bit: the locked bench expects bit 6 to read 0.  The
-bench change belongs to release 1.4.
+Release 1.4
+-----------
+
+Release 1.4 adds ``ERROR`` bit 6 ``dec_held``.  Its RTL patch and its bench
+and model patch (``eco/dec_held/rtl.patch``, ``eco/dec_held/bench.patch``)
+are applied by make after release 1.1's patches, to a copy in
+``build/dec_held/src``.  The bench keeps its own model of the bit, built only
+from ``dec_valid`` and ``dec_ready`` at the pins with the two-edge delay, a
+set winning over a write of 1 and the clear by ``rst_core_n``, and checks it
+at every ``ERROR`` read of every run, with bits 31:7 read as 0 and bit 6 left
+out of ``ERROR_COUNT``.  A run that never reads ``ERROR`` fails.  The
+``backpressure`` run adds directed checks: a readout without back pressure,
+a 40-cycle stall that sets the bit with ``ERROR_COUNT`` unchanged, writes of
+0 and of ones elsewhere that must leave it set, a write of 1 that clears it,
+and two sweeps of 14 steps that move a read around a single held cycle and a
+write of 1 across the edge that sets the bit.  ``reset_core`` sets the bit
+and reads it as 0 after ``rst_core_n``.  The Python model gains
+``Combiner.decoder_edge`` with self-test cases.
+
+``make dec-held-bench`` runs the 12 runs of the design JSON at 8.138 ns (all
+pass), and ``make dec-held-bench-release-1.3`` runs the 1.4 bench on release
+1.3's RTL, where it must fail on bit 6:
+
+.. code-block:: text
+
+    [287755.6 ns] ERROR ERROR reads 00000000: dec_held 0, the decoder port gives 1, readout held for 40 cycles
+
+Eleven hand mutants of the bit's logic each failed at least one run: the set
+term dropped, set on ``dec_valid`` and ``dec_ready``, set on ``dec_ready``
+low alone, set one edge early, set one edge late, any ``ERROR`` write
+clearing the bit, the byte strobe ignored, the clear winning over the set,
+the bit counted in ``ERROR_COUNT``, the bit read as 0, and the bit without a
+reset.  Three of them (one edge early, one edge late, clear winning) are
+killed by ``backpressure`` alone and the missing reset by ``reset_core``
+alone.  The sign-off command's coverage and mutants run on the patched
+design at the locked bars.
+
+The bench's delays from a register write to ``ERROR`` (three ``clk_core``
+edges before the write response) and from the read sample to the read data
+(four edges) were taken from release 1.1's register transfer, which the
+specification does not give, so the bench must change with that transfer.
+The Python model's ``decoder_edge`` is checked only by its self-test.  In
+extra runs outside the design JSON, ``+test=axi +seed=3`` at 8.138 ns fails
+with ``AVAIL_CYCLES went from 406 to 441 while idle``, on release 1.1's
+bench and RTL as well; it was not investigated.
