@@ -26,7 +26,7 @@ DEC_HELD_COMMON := flow/settings.tcl flow/util.tcl flow/skew_schedule_$(GRADE).c
 
 .PHONY: dec-held-src dec-held-synth dec-held-map dec-held-final dec-held-views dec-held-list dec-held-picture \
 	dec-held-checks dec-held-checks-115m dec-held-checks-bad dec-held-paths dec-held-bench dec-held-bench-release-1.3 \
-	test-function-dec-held
+	test-function-dec-held dec-held-clocking-table
 
 dec-held-src: eco-src
 	$(MAKE) --no-print-directory -f eco/dec_held/count.mk dec-held-src
@@ -143,3 +143,8 @@ dec-held-checks-bad:
 dec-held-paths: dec-held-final
 	export DEC_HELD_PATHS=$(DEC_HELD_BUILD)/reports/dec_held_paths.txt; $(call dec_held_stage,dec_held_paths)
 	head -n 6 $(DEC_HELD_BUILD)/reports/dec_held_paths.txt
+
+# the schedule table of the clocking document, which FLOW_RUN names
+dec-held-clocking-table: dec-held-final
+	$(MAKE) --no-print-directory -f flow/flow.mk $(DEC_HELD_FLOW) THREADS=$(THREADS) \
+		$(addprefix -o $(DEC_HELD_BUILD)/,$(DEC_HELD_MADE)) clocking-table
