@@ -53,7 +53,8 @@ endef
 dec_held_stage = $(DEC_HELD_ENV) $(FLOW_OPENROAD) flow/$(1).tcl > $(DEC_HELD_BUILD)/logs/$(1).log 2>&1 \
 	|| { tail -n 25 $(DEC_HELD_BUILD)/logs/$(1).log; exit 1; }
 
-$(DEC_HELD_START)/final.odb $(DEC_HELD_START)/final_slow.spef $(DEC_HELD_START)/final_fast.spef: spares-final
+$(DEC_HELD_START)/final.odb $(DEC_HELD_START)/final_slow.spef $(DEC_HELD_START)/final_fast.spef \
+	$(DEC_HELD_START)/scan_chains.txt: spares-final
 
 # the map's pin access and timing, which the ECO stage waits for
 $(eval $(call dec_held_hashed,map,$(DEC_HELD_START)/final.odb $(DEC_HELD_START)/final_slow.spef \
