@@ -368,3 +368,39 @@ signed off at 8.138 ns and at 8.70 ns from one database.  Its budgets:
 
 The layout, grid and coverage are in the floorplan document, and the run
 records 21 and 22 give the results.
+
+Release 1.4: ERROR.dec_held, metal only
+---------------------------------------
+
+Release 1.4 makes ``ERROR`` bit 6 ``dec_held`` in release 1.3's spare cells
+on its routed database, so that only the masks of Metal1 to Metal3 with Via1
+and Via2 change.  Its budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+   * - masks
+     - five of the metal stack, set before the map (design review D5);
+       Metal4 and Via3 would join only after a routed attempt within the
+       five had failed
+   * - cells
+     - nine spares: one flop and eight gates, three more than the synthesized
+       count because the read term is ORed at the D input of read-data bit
+       6 rather than re-mapped into the read multiplexer; the clusters within
+       400 um of that register keep every kind twice over
+   * - timing
+     - 0.1 ns of setup at the slow corner and the hold margin at the fast
+       corner on every endpoint that the map cuts or loads, from release
+       1.3's extracted slack moved by the estimated change (design review
+       D1); the read OR keeps 1.79 ns
+   * - set net
+     - about 1.2 mm on Metal2 and Metal3 from cluster 23 beside the readout
+       to cluster 29 beside the ``ERROR`` register, 0.94 ns of slew at the
+       slow corner from the cluster's ``nand2_2`` without its ``buf_4``
+   * - nets routed again
+     - the map's 24 (16 of release 1.3 and 8 new) and 5 neighbours that
+       covered mapped pins, 29 in all
+
+The run records 23 and 24 give the results.

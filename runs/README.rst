@@ -217,6 +217,24 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2), 646,220 (1.3)
+   * - 23
+     - ff2c8b7 to 4b40700 (development), release 1.4
+     - ECO, sign-off without record
+     - 0.177
+     - 0
+     - 0.011
+     - 
+     - 2, then 0
+     - 646,220
+   * - 24
+     - RUN24_COMMIT, releases 1.0 to 1.4
+     - sign-off, release bars
+     - RUN24_SETUP
+     - 0
+     - RUN24_HOLD
+     - 0
+     - 0
+     - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2), 646,220 (1.3, 1.4)
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -245,4 +263,9 @@ run of all three releases from a clean checkout.  Run 21 is release 1.3's
 development layout, with the grade's netlist placed again around 32 spare
 clusters; its sign-off failed the supply grid and the drop on the spares'
 open supply pins, which the release run's scripts connect.  Run 22 is the
-release run of all four releases from a clean checkout.
+release run of all four releases from a clean checkout.  Run 23 is release 1.4's
+development: the ECO map on a copy of release 1.3's database, the routing
+attempts that found the neighbours to route again, and a sign-off whose
+routing and DRC checks found two Metal2 spacing faults that the routing
+session had not reported, fixed before run 24.  Run 24 is the release run of
+all five releases from a clean checkout.

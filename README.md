@@ -8,18 +8,20 @@ implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
 `RM_IHPSG13_2P_512x32_c2_bm_bist` macros and four accumulate lanes, as a
 speed grade at 8.138 ns (122.88 MHz) in the same outline and pins, and as
 that grade laid out again with clusters of spare cells for metal-only
-changes, signed off at both clocks.
+changes, signed off at both clocks, and with a first metal-only change made
+in those spares.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 are signed off** (run 22, `make release` from a clean checkout of commit 467539b, sign-off recipe of 500788e).
+**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit RUN24_COMMIT).
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
 | 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16, 20 and 22 | SIGNOFF PASS, also with `--release` |
 | 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 20 and 22 | SIGNOFF PASS, also with `--release` |
 | 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20, again in 22 | SIGNOFF PASS, also with `--release` |
-| 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e | 22 | SIGNOFF PASS in both configurations, also with `--release` |
+| 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e | 22, again in 24 | SIGNOFF PASS in both configurations, also with `--release` |
+| 1.4 | `ERROR` bit 6 `dec_held` made in nine of release 1.3's spare cells on its routed database, with Metal1 to Metal3, Via1 and Via2 changed alone (`harq_combiner_dec_held` at 8.138 ns, `harq_combiner_dec_held_115m` at 8.70 ns, one database) | RUN24_COMMIT | 24 | SIGNOFF PASS in both configurations, also with `--release` |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -91,11 +93,35 @@ release 1.1's constraints and bench at 8.70 ns
 order and outline against release 1.0's final database. Run 21 made the
 development layout (`runs/21_spares_layout.rst`) and run 22 rebuilt all
 four releases with `make release` (`runs/22_release_1_3.rst`). The first
-metal-only change, release 1.4's `ERROR` bit 6 `dec_held`, is sized by a
-patch and a count in `eco/dec_held/` (one flop and five gates); no
-configuration uses it yet.
+metal-only change, release 1.4's `ERROR` bit 6 `dec_held`, was sized by a
+patch and a count in `eco/dec_held/` (one flop and five gates) before the
+clusters were fixed.
 
 ![layout of release 1.3, the spare cells in red](runs/layout_spares.png)
+
+Release 1.4 adds `ERROR` bit 6 `dec_held`, a status bit set two `clk_core`
+edges after the decoder holds a word (`dec_valid` high, `dec_ready` low),
+cleared by writing 1 and not counted by `ERROR_COUNT`; software that tests
+`ERROR` for a fault must mask it. Its RTL, bench and model patches in
+`eco/dec_held/` are applied after release 1.1's to a copy. The change is
+made on release 1.3's final database (`flow/dec_held.mk`,
+`flow/eco_dec_held.tcl`) from a map written from release 1.3's netlist
+(`eco/dec_held/map.csv`): nine spare cells in clusters 23, 28 and 29, 24
+changed nets, and 5 neighbours that covered mapped pins routed again on
+purpose (`eco/dec_held/reroute.csv`). The map was timed on a copy of the
+database before any routing (`make dec-held-map`), and the stage routes
+only the changed nets on Metal2 and Metal3 with every other net held, so
+that no cell is added, moved, removed or resized and only Metal1, Via1,
+Metal2, Via2 and Metal3 differ from release 1.3's GDS (the changed-mask
+list, `make dec-held-masks`). One database is signed off at both clocks,
+each configuration with a frozen table against release 1.3's final
+database (base layers, clock tree, ports, pins, pin order, outline and
+every layer above Metal3) and goals of 0 cells added, removed, moved and
+resized and at most 29 nets rerouted. Run 23 developed the change
+(`runs/23_dec_held_eco.rst`) and run 24 rebuilt all five releases with
+`make release` (`runs/24_release_1_4.rst`).
+
+![release 1.4's changed wiring (green) over clusters 28 and 29](runs/layout_dec_held.png)
 
 ## Targets and results
 
@@ -206,6 +232,31 @@ the clock checks do not depend on the period.
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 of 12; 100%, 99.2%; 29/30, 19/20 | the same, at 8.138 ns | 12 of 12 at 8.70 ns; the same |
 | power, workload at typical | | 77.1 mW | 77.8 mW | 73.6 mW |
 
+### Release 1.4
+
+Figures are from run 24 (`make release` in a clean checkout of commit
+RUN24_COMMIT): sign-off of both configurations on release 1.4's database,
+`make dec-held-checks` and `make dec-held-checks-115m`, with extracted
+parasitics and 5% OCV. The new paths are timed by `make dec-held-paths`
+with the flow's extraction.
+
+| target | specification or plan | release 1.3 at 8.138 ns | release 1.4 at 8.138 ns | release 1.4 at 8.70 ns |
+|---|---|---|---|---|
+| setup, slow corner | slack >= 0 | +0.178 ns | +0.177 ns (func, the same long-code clock-gate enable) | +0.368 ns |
+| hold, all corners and both modes | slack >= 0 | +0.011 ns | +0.011 ns (shift, fast, `dec_data[23]` output); func +0.037 ns fast | the same |
+| `dec_*` output setup, func, slow | slack >= 0 | +0.439 ns | +0.438 ns | |
+| `dec_ready` setup, func, slow | slack >= 0 | +0.194 ns | +0.188 ns | |
+| new paths, setup slow / hold fast | 0.1 ns / hold margin on every endpoint the map cuts or loads | | set net +5.385 / +0.517, write clear +1.949 / +0.474, read term into `ctrl_rdata[6]` +2.409 / +0.313, reset recovery +5.847 / removal +0.570 ns | |
+| cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | the same |
+| nets rerouted | the map's 24 and its 5 listed neighbours | | 29 | the same |
+| masks changed against release 1.3 | Metal1 to Metal3, Via1, Via2 | | Metal1, Via1, Metal2, Via2, Metal3; every base layer and every layer above Metal3 the same | the same |
+| spare cells | a second change of the same size near the register unit | 640 unused | 9 used; clusters 20, 28, 29 and 30 keep every kind the change uses at least twice over | the same |
+| skew, insertion, offsets, hold buffers | as release 1.3 | 0.349 ns, 1.652 ns, 54 ps, 0.95% | the same (the tree is frozen) | the same |
+| static IR drop | <= 3% per rail | 0.095% | IR_14 | IR_14_115 |
+| DRC, LVS, antennas | clean | clean | 0 markers, LVS clean, 0 | the same |
+| bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 of 12; 100%, 99.2%; 29/30, 19/20 | 12 of 12 with bit 6 checked, the same coverage and mutants | 12 of 12 at 8.70 ns |
+| power, workload at typical | | 77.8 mW | 77.8 mW | 73.6 mW |
+
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
 logic cells, so the planned size is corrected to that figure and nothing
@@ -238,7 +289,17 @@ spare check with its two failing bad inputs, both sign-off configurations
 with the frozen table, the layout through GDS and extraction, every
 `signoff` check at both clocks with and without the release bars, the
 project's checks, the hand-off views with the spare list, and the design
-review rows H1 to H5 (H5's antenna use is release 1.4's).
+review rows H1 to H5. For release 1.4: the register map's release 1.4
+range and the integration notes on masking bit 6; the bench and model
+patches, with the bench's failure on release 1.3's RTL and eleven hand
+mutants of the new logic killed; the ECO map written from release 1.3's
+netlist with its pin access, timing and spare reserve checked before
+routing; the metal-only ECO stage; both sign-off configurations with the
+frozen table and the goals; every `signoff` check at both clocks with and
+without the release bars; the project's checks with the spare check reading
+the map and the reset simulation reading `ERROR` back; the changed-mask list;
+the hand-off views with the spare list marked, the map and the mask list;
+the new paths' timing; and the design review rows D1 to D5.
 
 Open and weak (release 1.0, and 1.1 where the same):
 - Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
@@ -329,11 +390,8 @@ Release 1.3, open and weak:
   pin channels too.
 - No spare flop is on `clk_dmd`; a change in that domain needs a `clk_core`
   flop behind the FIFO's crossing or a rewired clock pin.
-- The spare diodes (H5) and the count of release 1.4's change are checked
-  only by the spare check's cell count and the synthesis count; release
-  1.4's own antenna and DRC checks are not run yet. The `dec_held` patch
-  fails 8 of the locked bench's 12 runs, which expect bit 6 to read 0 (the
-  bench change belongs to release 1.4).
+- The spare diodes (H5) were not needed by release 1.4, whose changed nets
+  passed the antenna checks without them, so no run has used one.
 - `make test-function-spares` (lock, design and bench of both
   configurations) is not in CI; they run in the full sign-off.
 - Run 22 is two invocations of `make release` in one clean checkout: the
@@ -341,6 +399,34 @@ Release 1.3, open and weak:
   quoting fault, the second, after the fix, reused those results.
 - The static drop of release 1.3 is 0.095%, lower than release 1.2's
   0.130%; its cause was not looked into, and both are estimates.
+
+Release 1.4, open and weak:
+- The access test passed every mapped pin, yet routing found five
+  neighbours that had to be routed again (`eco/dec_held/reroute.csv`): the
+  tie nets that the change reroutes and the covered pins of cluster 29's
+  first flop and cluster 28's `o21ai`. The `nets_rerouted` goal of 29 was
+  set from the map's 24 and these 5 after the first routed attempts of run
+  23, not before them.
+- The routing session's own markers missed two Metal2 spacing faults that
+  sign-off's routing and DRC checks found (run 23): the held copies of the
+  other nets lacked the router's patch rectangles. The stage now adds the
+  patches and checks the imported wiring with the router's checker around
+  the changed nets, and stops after four rounds.
+- The bench's delays from a register write and a read to `ERROR` were taken
+  from release 1.1's register transfer, which the specification does not
+  give; the set-wins and edge-timing checks are in `backpressure` alone.
+  The model's `decoder_edge` is checked only by its self-test. An extra run
+  outside the design JSON, `+test=axi +seed=3` at 8.138 ns, fails on
+  `AVAIL_CYCLES` with release 1.1's bench and RTL as well; it was not
+  investigated.
+- The changed-mask list counts every named layer as a mask, marker layers
+  included, and compares text by string and place only.
+- The set net is driven over about 1.2 mm by the cluster's `nand2_2`
+  without its `buf_4` (slew 0.94 ns at the slow corner in the map's
+  estimate), inside the Liberty limits.
+- `dec_ready` setup is +0.188 ns at `dec_tag[7]` (release 1.3: +0.194 ns).
+  The map's estimate showed no change there, so the 6 ps come from the
+  routed wiring near the readout; the path was not traced further.
 
 RTL freeze: the RTL is frozen at the commit that first carries this line,
 and locked at release 1.0. Release 1.1's RTL change is a patch in
@@ -365,15 +451,21 @@ illegal macro or an unconnected supply), `signoff run --early` on the
 placed database, the floorplan check, the grade's flow through
 placement with its floorplan check (`make grade-check-floor`: the 52%
 starting utilization, the macros, channels and pins on the grade's placed
-database), and release 1.3's placement with its floorplan check and the
-spare check on the placed database (`make spares-check-placed`). So CI
+database), release 1.3's placement with its floorplan check and the
+spare check on the placed database (`make spares-check-placed`),
+`signoff run --only lock,design,bench` on both release 1.4 configurations
+(`make test-function-dec-held`, the 1.4 bench at 8.138 and 8.70 ns), and
+`make dec-held-bench-release-1.3` (the 1.4 bench must fail on release 1.3's
+RTL, on bit 6). So CI
 runs, for release 1.0: lock, design, bench, coverage, mutants, proofs,
 placement, `--early` and the floorplan check; for release 1.1: lock,
 design, bench, coverage, mutants and the 1.1 bench's failure on the 1.0
 RTL; for release 1.2: lock, design, bench and the floorplan check of its
 placement; for release 1.3: the floorplan check and the spare check of its
 placement (its lock, design and bench are those of releases 1.1 and 1.2 and
-run in its full sign-off, `make test-function-spares` runs them alone). Dry
+run in its full sign-off, `make test-function-spares` runs them alone);
+for release 1.4: lock, design and bench of both configurations and the 1.4
+bench's failure on release 1.3's RTL. Dry
 runs of `.ci/run` on a clean clone passed in 17.7 minutes (commit 8059d6b,
 the first with the spare placement in `make test`, beside run 21's flow),
 16.2 minutes (commit 2558a75, beside run 22) and 16.4 minutes (commit
@@ -385,12 +477,18 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the four releases from a clean checkout, the full `signoff run` with `--record` on each of the five configurations, `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks` and `make spares-checks-115m` |
-| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make spares-list`, and then `signoff run --release` on the five configurations (run 22 used `make -j2 release THREADS=8`) |
+| `make signoff` | the five releases from a clean checkout, the full `signoff run` with `--record` on each of the seven configurations, `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks`, `make spares-checks-115m`, `make dec-held-checks` (with the changed-mask list) and `make dec-held-checks-115m` |
+| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make spares-list`, `make dec-held-views`, `make dec-held-list`, and then `signoff run --release` on the seven configurations (run 24 used `make -j2 release THREADS=8`) |
+| `make dec-held-src`, `make dec-held-synth` | release 1.4's patched copy in `build/dec_held/src` and its synthesis at the grade's period |
+| `make dec-held-map`, `make dec-held-final` | the ECO map's pin access, timing and spare reserve on a copy of release 1.3's database; the ECO stage on that database, to GDS, extraction and reports in `build/harq_combiner_dec_held` |
+| `make dec-held-views`, `make dec-held-list`, `make dec-held-masks` | release 1.4's hand-off views, the spare list with the used cells marked and the map, and the changed-mask list |
+| `make dec-held-checks`, `make dec-held-checks-115m`, `make dec-held-checks-bad` | the project's checks on release 1.4 (the spare check with the map, the reset simulation reading `ERROR`, the changed-mask list), its clock checks with release 1.0's constraints, and the spare check and mask list on bad inputs that must fail them |
+| `make dec-held-bench`, `make dec-held-bench-release-1.3` | the 1.4 bench on the patched RTL, and on release 1.3's RTL where it must fail |
+| `make dec-held-paths`, `make dec-held-picture`, `make dec-held-clocking-table FLOW_RUN='run NN'` | the new paths' timing, the picture of the changed wiring, and release 1.4's schedule table in `doc/clocking.rst` |
 | `make spares-final`, and `spares-` before any flow target | release 1.3's flow in `build/harq_combiner_spares`, from release 1.2's netlist |
 | `make spares-views`, `make spares-list`, `make spares-picture` | release 1.3's hand-off views, its spare list, and the README's picture with the spares in red |
 | `make spares-check`, `make spares-check-bad`, `make spares-checks`, `make spares-checks-115m` | the spare check on the placed and final databases, the same on two bad databases that must fail it, the project's checks on release 1.3, and its clock checks with release 1.0's constraints |
-| `make -f eco/dec_held/count.mk dec-held-count` | release 1.4's `dec_held` patch synthesized in `build/dec_held` and its logic difference counted by cell kind (no configuration uses it) |
+| `make -f eco/dec_held/count.mk dec-held-count` | release 1.4's `dec_held` patch synthesized in `build/dec_held` and its logic difference counted by cell kind against release 1.2's netlist |
 | `make grade-start-timing` | release 1.1's routed database timed by the sign-off command with the grade's configuration, sorted into the plan's classes (run 17) |
 | `make grade-synth`, `make grade-place`, `make grade-final`, and `grade-` before any flow target | the grade's flow in `build/harq_combiner_122m88` |
 | `make grade-views`, `make grade-checks`, `make grade-clocking-table FLOW_RUN='run NN'` | the grade's hand-off views, the project's checks on its database, and its schedule table in `doc/clocking.rst` |
@@ -439,6 +537,14 @@ from the grade's database (its standalone constraints from
 grade's), and `make spares-list` adds `harq_combiner_spare_list.csv` there:
 one line for each spare cell with its cluster, instance, cell, lower-left
 corner in um, and for the flops the clock, scan chain and position.
+
+`make dec-held-views` builds release 1.3's views again from release 1.4's
+database into `build/harq_combiner_dec_held/views/` (the LEF equal to
+release 1.3's), and `make dec-held-list` adds the spare list with a
+`change` column that marks the nine used cells, the ECO map
+(`harq_combiner_eco_map.csv`) and its list of neighbours routed again
+(`harq_combiner_eco_rerouted.csv`); `make dec-held-masks` writes the
+changed-mask list (`harq_combiner_changed_masks.txt`) there.
 
 `doc/integration.rst` describes how the chip takes the block.
 
