@@ -96,9 +96,11 @@ $(DEC_HELD_BENCH)/cells.sv:
 
 # Verilator leaves the binary alone when a fresh copy gives the same sources, so it is
 # touched to stay newer than the copy.
+# the kit's SRAM model verilates into one C++ file of about 50 MB, which takes
+# ten minutes to compile optimized and under two without optimization
 dec_held_build = mkdir -p $(1) && verilator --binary --timing -j $(DEC_HELD_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	-Wno-ZERODLY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(call dec_held_json,design["bench"]["top"]) \
-	-Mdir $(1)/obj -o tb \
+	-Mdir $(1)/obj -o tb --build-jobs $(DEC_HELD_THREADS) --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	$(DEC_HELD_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(DEC_HELD_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(DEC_HELD_BENCH)/cells.sv $(2) $(call dec_held_json," ".join(design["bench"]["files"])) > $(1)/build.log 2>&1 \
 	|| { tail -n 25 $(1)/build.log; exit 1; }; touch $(1)/obj/tb

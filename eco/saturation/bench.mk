@@ -29,8 +29,11 @@ $(ECO_BENCH_DIR)/cells.sv:
 	  '  assign GCLK = CLK & enable;' \
 	  'endmodule' > $@
 
+# unoptimized, since the kit's SRAM model verilates into one C++ file of about
+# 50 MB whose optimized compile takes ten minutes
 eco_bench_build = mkdir -p $(1) && verilator --binary --timing -j $(ECO_BENCH_THREADS) -Wno-fatal -Wno-lint \
 	-Wno-style -Wno-ZERODLY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module $(ECO_BENCH_TOP) -Mdir $(1)/obj -o tb \
+	-MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
 	$(ECO_BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(ECO_BENCH_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
 	$(ECO_BENCH_DIR)/cells.sv $(2) $(ECO_BENCH_FILES) > $(1)/build.log 2>&1 || { tail -n 25 $(1)/build.log; exit 1; }
 
