@@ -227,7 +227,7 @@ it come from extracted parasitics.
      - 2, then 0
      - 646,220
    * - 24
-     - RUN24_COMMIT, releases 1.0 to 1.4
+     - 4b40700, releases 1.0 to 1.4
      - sign-off, release bars
      - RUN24_SETUP
      - 0

@@ -1,0 +1,115 @@
+Release 1.4, with releases 1.0 to 1.3 rebuilt
+==============================================
+
+``make -j2 release THREADS=8`` in a clean checkout of commit 4b40700
+(``/var/cache/bateleur-harq/clean/r24``), one invocation.  The five flows
+ran two at a time, release 1.4's ECO stage on release 1.3's final database
+as soon as that existed; then the seven sign-off runs with ``--record``
+(two jobs each, side by side), the project's checks on the five databases,
+and the seven sign-off runs with the release bars.  TIMING_LINE
+
+The first invocation of the same commit's parent stopped at once on a
+missing rule (release 1.3's scan chain list, an input of the ECO stage's
+hash, had no rule in a clean checkout); commit 4b40700 adds it.
+
+Databases
+---------
+
+- Release 1.0's and 1.1's final DEF are byte-identical to run 20's, and
+  release 1.2's and 1.3's to run 22's.
+- Release 1.4's final DEF is byte-identical to run 23's last development
+  layout.  The ECO stage routed the 29 nets in one round with no router
+  marker and no marker in the check of the database after it:
+
+.. code-block:: text
+
+    31 mapped pins, 24 nets changed, 8 of them new
+    dont_touch cleared and set again on 8 instances and 7 nets
+    routing round 1: 29 nets, 0 router markers
+    routing round 1: 0 markers at the changed nets in this database
+    Metal2      1330.6 um of the changed nets
+    Metal3      3185.3 um of the changed nets
+    Via1           134 vias of the changed nets
+    Via2           244 vias of the changed nets
+    0 other nets changed
+    antenna check: 0 nets over the ratio
+
+Results
+-------
+
+SIGNOFF_RESULTS
+
+Release 1.4 against release 1.3
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 at 8.138 ns
+     - release 1.4 at 8.138 ns
+     - release 1.4 at 8.70 ns
+   * - setup, slow
+     - +0.178 ns
+     - SETUP14
+     - SETUP14_115
+   * - hold, worst of both corners and modes
+     - +0.011 ns
+     - HOLD14
+     - the same
+   * - ``dec_*`` output setup / ``dec_ready`` setup, func, slow
+     - +0.439 / +0.194 ns
+     - PORTS14
+     - 
+   * - cells added, removed, moved, resized; nets rerouted
+     - 
+     - 0, 0, 0, 0; 29
+     - the same
+   * - masks changed
+     - 
+     - Metal1, Via1, Metal2, Via2, Metal3
+     - the same
+   * - static drop, worse rail
+     - 0.095%
+     - IR_14
+     - IR_14_115
+   * - power, workload at typical
+     - 77.8 mW
+     - POWER14
+     - POWER14_115
+
+New paths
+---------
+
+From ``make dec-held-paths`` (the flow's extraction of release 1.4's final
+database, both corners in one session; slack in ns):
+
+.. code-block:: text
+
+    path          slow max  fast min
+    set net          5.385     0.517
+    write clear      1.949     0.474
+    read term        2.409     0.313
+    reset            5.847     0.570
+
+The reset rows are recovery at the slow corner and removal at the fast
+corner.  The set net's slowest path:
+
+.. code-block:: text
+
+         Cap     Slew    Delay     Time   Description
+                         1.537    1.537   clock network delay (propagated)
+       0.084    0.536    0.692    2.229 ^ u_readout.valid_before$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+       0.187    0.951    0.998    3.227 v spare_23_nand2_2_0/Y (sg13g2_nand2_2)
+       0.004    0.170    0.378    3.605 ^ spare_29_a21oi_2_0/Y (sg13g2_a21oi_2)
+                                  3.605   data arrival time
+                                  8.989   data required time
+                                  5.385   slack (MET)
+
+Checks
+------
+
+CHECKS_TEXT
+
+The picture ``runs/layout_dec_held.png`` shows the changed wiring in green
+over clusters 28 (left) and 29 (right), with every other wire hidden.

@@ -13,7 +13,7 @@ in those spares.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit RUN24_COMMIT).
+**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700).
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
@@ -21,7 +21,7 @@ in those spares.
 | 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 20 and 22 | SIGNOFF PASS, also with `--release` |
 | 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20, again in 22 | SIGNOFF PASS, also with `--release` |
 | 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e | 22, again in 24 | SIGNOFF PASS in both configurations, also with `--release` |
-| 1.4 | `ERROR` bit 6 `dec_held` made in nine of release 1.3's spare cells on its routed database, with Metal1 to Metal3, Via1 and Via2 changed alone (`harq_combiner_dec_held` at 8.138 ns, `harq_combiner_dec_held_115m` at 8.70 ns, one database) | RUN24_COMMIT | 24 | SIGNOFF PASS in both configurations, also with `--release` |
+| 1.4 | `ERROR` bit 6 `dec_held` made in nine of release 1.3's spare cells on its routed database, with Metal1 to Metal3, Via1 and Via2 changed alone (`harq_combiner_dec_held` at 8.138 ns, `harq_combiner_dec_held_115m` at 8.70 ns, one database) | 4b40700 | 24 | SIGNOFF PASS in both configurations, also with `--release` |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -235,7 +235,7 @@ the clock checks do not depend on the period.
 ### Release 1.4
 
 Figures are from run 24 (`make release` in a clean checkout of commit
-RUN24_COMMIT): sign-off of both configurations on release 1.4's database,
+4b40700): sign-off of both configurations on release 1.4's database,
 `make dec-held-checks` and `make dec-held-checks-115m`, with extracted
 parasitics and 5% OCV. The new paths are timed by `make dec-held-paths`
 with the flow's extraction.
@@ -469,7 +469,10 @@ bench's failure on release 1.3's RTL. Dry
 runs of `.ci/run` on a clean clone passed in 17.7 minutes (commit 8059d6b,
 the first with the spare placement in `make test`, beside run 21's flow),
 16.2 minutes (commit 2558a75, beside run 22) and 16.4 minutes (commit
-bef914f, alone on the machine). `signoff` is a tool that the
+bef914f, alone on the machine); with release 1.4's checks, 14.4 minutes
+(commit 3cf145a, beside run 24's flows), after the bench builds of the
+release 1.1 and 1.4 failure checks were made unoptimized (their optimized
+compile of the kit's SRAM model took ten minutes each). `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
 OpenROAD, Verilator, Icarus Verilog and KLayout.
 
