@@ -629,7 +629,7 @@ channel, up to about 500 um away.  The placed utilization is 56.00% (release
 database in CI (``make spares-check-placed``).
 
 Release 1.4 keeps this floorplan cell for cell.  Its change uses the
-``inv_2`` and one ``nand2_2`` of cluster 23, about 150 um north-west of the
+``inv_2`` and one ``nand2_2`` of cluster 23, about 200 um north-west of the
 readout's registers, the ``o21ai_1`` of cluster 28, and six cells of cluster
 29, about 100 um from the ``ERROR`` and read-data registers; the set net
 runs about 1.2 mm between clusters 23 and 29 on Metal2 and Metal3.
