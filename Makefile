@@ -9,8 +9,10 @@ ECO_CONFIG := signoff/$(DESIGN)_saturation.toml
 # metal-only change in those cells (flow/dec_held.mk)
 THREADS ?= 8
 SIGNOFF_JOBS ?= 8
-# each of seven sign-off runs side by side
-SIGNOFF_EACH_JOBS ?= 2
+# at most four sign-off runs side by side: seven at once ran out of the
+# machine's 47 GB while their benches compiled (run 24)
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_EACH_JOBS ?= 4
 # a whole run writes its row to runs/signoff.csv
 SIGNOFF_FLAGS ?= --record
 
@@ -50,17 +52,18 @@ test-early: place
 
 # the five releases from a clean checkout, the sign-off command on each of
 # the seven configurations and the project's checks on each database; the
-# sign-off runs share the machine, each a minute after the one before so
-# that their writes of the record do not meet, and each exit status waits
-# beside its report until the checks have run
+# sign-off runs share the machine, four at a time, each a minute after the
+# one before so that their writes of the record do not meet, and each exit
+# status waits beside its report until the checks have run
 SIGNOFF_RUNS := full:$(CONFIG) saturation:$(ECO_CONFIG) grade:$(GRADE_CONFIG) spares:$(SPARES_CONFIG) \
 	spares_115m:$(SPARES_115M_CONFIG) dec_held:$(DEC_HELD_CONFIG) dec_held_115m:$(DEC_HELD_115M_CONFIG)
 SIGNOFF_CHECKS := checks:full eco-checks:saturation grade-checks:grade spares-checks:spares \
 	spares-checks-115m:spares_115m dec-held-checks:dec_held dec-held-checks-115m:dec_held_115m
-signoff_all = delay=0; for run in $(SIGNOFF_RUNS); do \
-		{ sleep $$delay; signoff run $${run\#*:} -j $(SIGNOFF_EACH_JOBS) $(1) --out build/signoff/$${run%%:*}$(2) \
+signoff_all = for run in $(SIGNOFF_RUNS); do \
+		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_PARALLEL) ]; do sleep 10; done; \
+		{ signoff run $${run\#*:} -j $(SIGNOFF_EACH_JOBS) $(1) --out build/signoff/$${run%%:*}$(2) \
 			> build/$(3)_$${run%%:*}.log 2>&1; echo $$? > build/$(3)_$${run%%:*}.exit; } & \
-		delay=$$((delay + 60)); \
+		sleep 60; \
 	done; wait; \
 	for run in $(SIGNOFF_RUNS); do tail -n 3 build/$(3)_$${run%%:*}.log; done
 
