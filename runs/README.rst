@@ -229,9 +229,9 @@ it come from extracted parasitics.
    * - 24
      - 4b40700, releases 1.0 to 1.4
      - sign-off, release bars
-     - RUN24_SETUP
+     - 0.172 (1.0, 1.1), 0.245 (1.2), 0.178 (1.3), 0.177 (1.4)
      - 0
-     - RUN24_HOLD
+     - 0.024 (1.0, 1.1), 0.020 (1.2), 0.011 (1.3, 1.4)
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2), 646,220 (1.3, 1.4)

@@ -31,6 +31,38 @@ harq_combiner_122m88,setup_slack_ns,0.245328
 harq_combiner_122m88,synth_cells,28800
 harq_combiner_122m88,timed_endpoints,29330
 harq_combiner_122m88,wire_length_um,2.98003e+06
+harq_combiner_dec_held,bench_handoff_cycles,1933
+harq_combiner_dec_held,bench_lane_rate,1
+harq_combiner_dec_held,cell_area_um2,646220
+harq_combiner_dec_held,core_area_um2,3.44943e+06
+harq_combiner_dec_held,die_area_um2,3.53206e+06
+harq_combiner_dec_held,die_aspect,1.4923
+harq_combiner_dec_held,excepted_endpoints,6906
+harq_combiner_dec_held,exceptions,10
+harq_combiner_dec_held,hold_slack_ns,0.011452
+harq_combiner_dec_held,max_delays_ns,8.138
+harq_combiner_dec_held,period_ns,8.138
+harq_combiner_dec_held,power_mw,77.8185
+harq_combiner_dec_held,setup_slack_ns,0.177155
+harq_combiner_dec_held,synth_cells,28762
+harq_combiner_dec_held,timed_endpoints,29458
+harq_combiner_dec_held,wire_length_um,3.00798e+06
+harq_combiner_dec_held_115m,bench_handoff_cycles,1971
+harq_combiner_dec_held_115m,bench_lane_rate,1
+harq_combiner_dec_held_115m,cell_area_um2,646220
+harq_combiner_dec_held_115m,core_area_um2,3.44943e+06
+harq_combiner_dec_held_115m,die_area_um2,3.53206e+06
+harq_combiner_dec_held_115m,die_aspect,1.4923
+harq_combiner_dec_held_115m,excepted_endpoints,6906
+harq_combiner_dec_held_115m,exceptions,10
+harq_combiner_dec_held_115m,hold_slack_ns,0.011452
+harq_combiner_dec_held_115m,max_delays_ns,8.7
+harq_combiner_dec_held_115m,period_ns,8.7
+harq_combiner_dec_held_115m,power_mw,73.5841
+harq_combiner_dec_held_115m,setup_slack_ns,0.368062
+harq_combiner_dec_held_115m,synth_cells,28762
+harq_combiner_dec_held_115m,timed_endpoints,29458
+harq_combiner_dec_held_115m,wire_length_um,3.00798e+06
 harq_combiner_saturation,bench_handoff_cycles,1971
 harq_combiner_saturation,bench_lane_rate,1
 harq_combiner_saturation,cell_area_um2,616613

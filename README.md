@@ -13,7 +13,7 @@ in those spares.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700).
+**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). Later commits change documents, records, the number of sign-off runs side by side and the compile options of two CI bench builds, no flow input.
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
@@ -252,7 +252,7 @@ with the flow's extraction.
 | masks changed against release 1.3 | Metal1 to Metal3, Via1, Via2 | | Metal1, Via1, Metal2, Via2, Metal3; every base layer and every layer above Metal3 the same | the same |
 | spare cells | a second change of the same size near the register unit | 640 unused | 9 used; clusters 20, 28, 29 and 30 keep every kind the change uses at least twice over | the same |
 | skew, insertion, offsets, hold buffers | as release 1.3 | 0.349 ns, 1.652 ns, 54 ps, 0.95% | the same (the tree is frozen) | the same |
-| static IR drop | <= 3% per rail | 0.095% | IR_14 | IR_14_115 |
+| static IR drop | <= 3% per rail | 0.095% | 0.095% (VSS; estimate, fed as release 1.0's) | 0.089% |
 | DRC, LVS, antennas | clean | clean | 0 markers, LVS clean, 0 | the same |
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 of 12; 100%, 99.2%; 29/30, 19/20 | 12 of 12 with bit 6 checked, the same coverage and mutants | 12 of 12 at 8.70 ns |
 | power, workload at typical | | 77.8 mW | 77.8 mW | 73.6 mW |
@@ -401,6 +401,13 @@ Release 1.3, open and weak:
   0.130%; its cause was not looked into, and both are estimates.
 
 Release 1.4, open and weak:
+- Run 24's `make release` ran its seven sign-off runs side by side, which
+  ran the machine out of memory; the kernel killed those of
+  `harq_combiner_saturation`, `harq_combiner_dec_held` and
+  `harq_combiner_dec_held_115m`. They and all seven release-bar runs were
+  started by hand in the same checkout with the recipe's commands. The
+  Makefile now runs at most four at a time (commit ad9e5d1), which no clean
+  run has tried yet.
 - The access test passed every mapped pin, yet routing found five
   neighbours that had to be routed again (`eco/dec_held/reroute.csv`): the
   tie nets that the change reroutes and the covered pins of cluster 29's
