@@ -69,7 +69,18 @@ other rows were written again unchanged.  Release 1.4's goals, from
 
 With the release bars (all by hand)::
 
-RELEASE_RESULTS
+  SIGNOFF PASS harq_combiner: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  SIGNOFF PASS harq_combiner_saturation: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS harq_combiner_122m88: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS harq_combiner_spares: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS harq_combiner_spares_115m: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS harq_combiner_dec_held: 30 passed; not applicable: lock, rebuilt, levels, faults
+  SIGNOFF PASS harq_combiner_dec_held_115m: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+each with ``PASS  record       18 of 18 items passed``.  The last one ended
+at 22:20, 199 minutes after the invocation began.  The ``lock`` check finds
+no shared lock from a clean checkout outside the project's folder; in the
+project's tree ``signoff lock`` passes.
 
 Release 1.4 against release 1.3
 -------------------------------
