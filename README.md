@@ -477,7 +477,7 @@ runs of `.ci/run` on a clean clone passed in 17.7 minutes (commit 8059d6b,
 the first with the spare placement in `make test`, beside run 21's flow),
 16.2 minutes (commit 2558a75, beside run 22) and 16.4 minutes (commit
 bef914f, alone on the machine); with release 1.4's checks, 14.4 minutes
-(commit 3cf145a, beside run 24's flows), after the bench builds of the
+(commit 3cf145a, beside run 24's flows, and commit 421f89f, alone), after the bench builds of the
 release 1.1 and 1.4 failure checks were made unoptimized (their optimized
 compile of the kit's SRAM model took ten minutes each). `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
