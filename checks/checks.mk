@@ -26,6 +26,8 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_SKEW_NS := 0.6
 CHECK_INSERTION_NS := 2.7
 CHECK_CORE_MEAN_NS ?= 2.2
+# limits of a release with a tighter tree, such as --mean-limit 1.9
+CHECK_INSERTION_ARGS ?=
 CHECK_OFFSET_NS := 0.150
 CHECK_HOLD_SHARE := 0.08
 
@@ -44,7 +46,7 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_CELL
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECKS_ARRIVALS := $(foreach corner,slow fast,$(CHECKS_OUT)/arrivals/$(subst /,-,$(basename $(CHECK_ODB)))_$(corner).tsv)
 
-.PHONY: checks reset_x spares $(CHECKS)
+.PHONY: checks reset_x spares setup_floor $(CHECKS)
 
 checks:
 	@failed=; for check in $(CHECKS); do $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
@@ -81,7 +83,7 @@ insertion:
 	$(call check_run,insertion,insertion,$(CHECKS_ODB_READABLE) \
 		&& $(CHECKS_MAKE) -j 2 $(CHECKS_ARRIVALS) \
 		&& python3 -B checks/insertion.py --limit $(CHECK_INSERTION_NS) --planned-mean $(CHECK_CORE_MEAN_NS) \
-		$(CHECKS_ARRIVALS))
+		$(CHECK_INSERTION_ARGS) $(CHECKS_ARRIVALS))
 
 # each row's error against the design margin is only reported
 CHECK_OFFSET_MARGIN_NS := 0.100
@@ -153,6 +155,15 @@ spares:
 	$(call check_run,spares,spares,FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" CHECK_SPARE_ODBS="$(CHECK_SPARE_ODBS)" \
 		CHECK_SPARE_MAP=$(CHECK_SPARE_MAP) CHECK_SPARE_MAP_ODBS="$(CHECK_SPARE_MAP_ODBS)" \
 		CHECK_CHAINS=$(CHECK_CHAINS) $(CHECKS_OPENROAD) checks/spares.tcl)
+
+# the setup floor of a release that downsizes after routing, on the flow's
+# extraction at the slow corner
+CHECK_SETUP_FLOOR_NS ?= 0.087
+CHECK_SPEF ?= $(basename $(CHECK_ODB))_slow.spef
+setup_floor:
+	$(call check_run,setup_floor,setup_floor,CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
+		CHECK_SETUP_FLOOR_NS=$(CHECK_SETUP_FLOOR_NS) FLOW_FUNC_SDC=$(CHECK_FUNC_SDC) \
+		FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" $(CHECKS_OPENROAD) checks/setup_floor.tcl)
 
 # the clock slew is measured only where an SDC limits it
 clock_slew:

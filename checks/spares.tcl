@@ -258,6 +258,7 @@ proc check_database {path} {
         set chains [chain_entries $::env(CHECK_CHAINS)]
     }
     set config 0
+    set dmd 0
     foreach inst $flops {
         set name [$inst getName]
         regexp {^spare_(\d+)_} $name -> number
@@ -280,6 +281,8 @@ proc check_database {path} {
         set clock [source_port [[$inst findITerm CLK] getNet]]
         if {$clock eq "clk_cfg"} {
             incr config
+        } elseif {$clock eq "clk_dmd"} {
+            incr dmd
         } elseif {$clock ne "clk_core"} {
             lappend problems "$name is clocked by '$clock'"
         }
@@ -315,7 +318,11 @@ proc check_database {path} {
     if {$config != $spare_config_clusters} {
         lappend problems "$config spare flops on clk_cfg, the settings give $spare_config_clusters"
     }
-    puts "    [llength $flops] flops, $config on clk_cfg, [expr {$stitched ? {each in its clock's chain} : {chains not yet stitched}}]"
+    set dmd_wanted [expr {[info exists ::spare_dmd_clusters] ? $::spare_dmd_clusters : 0}]
+    if {$dmd != $dmd_wanted} {
+        lappend problems "$dmd spare flops on clk_dmd, the settings give $dmd_wanted"
+    }
+    puts "    [llength $flops] flops, $config on clk_cfg, $dmd on clk_dmd, [expr {$stitched ? {each in its clock's chain} : {chains not yet stitched}}]"
 
     # coverage
     # the port gaps between the banks of a row, under their soft blockages,

@@ -174,6 +174,10 @@ proc clock_means {corner} {
     return $means
 }
 
+proc sink_arrival {sinks corner} {
+    mean [lmap iterm $sinks {lindex [clock_arrival [sta_pin $iterm] $corner] 1}]
+}
+
 # other clocks delayed at their ports to the reference insertion
 set means [clock_means slow]
 foreach clock [dict keys $means] {
@@ -200,6 +204,52 @@ foreach clock [dict keys $means] {
     puts [format "%s delayed by %.3f ns in %d buffers" $clock [expr {[dict get $means $clock] - $start}] $added]
 }
 detailed_placement
+
+# With gate_balance_tolerance set, a clock gate whose registers arrive
+# earlier than their clock's mean by more than it gets delay buffers ahead of
+# its clock pin, because the tree builder balances gated subtrees only
+# coarsely against the free ones.
+if {[info exists gate_balance_tolerance]} {
+    set delayed 0
+    set means [clock_means slow]
+    foreach gate [$block getInsts] {
+        set output [$gate findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set nets [list [$output getNet]]
+        set sinks {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [net_loads $net] {
+                if {[is_clock_buffer $iterm]} {
+                    lappend nets [[[$iterm getInst] findITerm X] getNet]
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        if {![llength $sinks]} continue
+        set clock [lindex [clock_arrival [sta_pin [lindex $sinks 0]] slow] 0]
+        set early [expr {[dict get $means $clock] - [sink_arrival $sinks slow]}]
+        set added 0
+        while {$early > $gate_balance_tolerance && $added < 4} {
+            set input [$gate findITerm CLK]
+            insert_buffer -net [[$input getNet] getName] -load_pins [sta_pin $input] -buffer_cell $cts_delay_buffer \
+                -location [pin_place $input] -buffer_name [$gate getName]_delay_$added \
+                -net_name [$gate getName]_delay_net_$added
+            incr added
+            estimate_parasitics -placement
+            set early [expr {[dict get $means $clock] - [sink_arrival $sinks slow]}]
+        }
+        if {$added} {
+            incr delayed
+            puts [format "%s: %d delay buffers, registers %.3f ns from the %s mean" [plain_name $gate] $added \
+                [expr {-$early}] $clock]
+        }
+    }
+    puts "$delayed clock gates delayed"
+    detailed_placement
+}
 
 # a branch is a leaf buffer for each cluster of its sinks under a top buffer
 # that moves to its tap, so that a long wire to the tap never reaches the
@@ -230,9 +280,6 @@ dict for {branch sinks} $branch_sinks {
     dict set branch_top $branch [build_branch $sinks]
 }
 
-proc sink_arrival {sinks corner} {
-    mean [lmap iterm $sinks {lindex [clock_arrival [sta_pin $iterm] $corner] 1}]
-}
 
 # a branch's top buffer moves beside the driver of its tap
 proc attach {branch candidate} {

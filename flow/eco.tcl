@@ -55,6 +55,44 @@ proc buffer_driver {pin master name} {
         -buffer_name $name -net_name ${name}_net
 }
 
+# downsizing keeps the setup floor, and leaves the clock network, the hold
+# cells, the east output registers and their port drivers, and the spares as
+# they are
+proc recover_power_off_critical {} {
+    global block eco_recover_power eco_recover_margin
+    set kept {}
+    foreach net [tree_nets 1] {
+        foreach iterm [$net getITerms] {
+            lappend kept [$iterm getInst]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match dec_* [plain_name $inst]] || [string match hold* [$inst getName]] ||
+                [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+            lappend kept $inst
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match dec_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                lappend kept [$iterm getInst]
+            }
+        }
+    }
+    set kept [lmap inst [lsort -unique $kept] {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]
+    foreach inst $kept {
+        $inst setDoNotTouch 1
+    }
+    set before [worst_slack -max]
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+    set after [worst_slack -max]
+    foreach inst $kept {
+        $inst setDoNotTouch 0
+    }
+    puts [format "power recovery: %d cells held, setup slack %.3f ns before and %.3f ns after" \
+        [llength $kept] $before $after]
+}
+
 set early {}
 foreach {group slow fast kind sinks} $skew_schedule {
     if {$kind ne "hang"} continue
@@ -73,7 +111,10 @@ foreach {group slow fast kind sinks} $skew_schedule {
 }
 puts "[dict size $early] macro branches early by more than $eco_offset_tolerance ns"
 
-if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical && ![dict size $early]} {
+# a release that recovers power downsizes cells off the critical paths here
+set recover [expr {[info exists eco_recover_power] && $eco_recover_power > 0}]
+
+if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical && ![dict size $early] && !$recover} {
     puts "no repair needed"
     file copy -force $build/reports/8_route_drc.rpt $build/reports/9_eco_drc.rpt
     file copy -force $build/reports/8_route_antennas.rpt $build/reports/9_eco_antennas.rpt
@@ -115,8 +156,13 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical && 
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
     }
+    set hold_setup_margin $eco_setup_margin
+    if {$recover} {
+        recover_power_off_critical
+        set hold_setup_margin $eco_recover_margin
+    }
     free_test_ports
-    repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -max_buffer_percent 10
+    repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin -max_buffer_percent 10
     set_case_analysis 0 [get_ports {scan_en test_mode}]
 
     # only new and resized cells move

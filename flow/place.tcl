@@ -99,6 +99,65 @@ if {[llength $spare_cells]} {
     source flow/spare_clusters.tcl
 }
 
+# A clock gate with more sinks than gate_max_sinks gets a clone for each
+# group of nearby sinks, so that every gated subtree is as short as the
+# small gates' and the tree builder need not hold the rest back to match it.
+if {[info exists gate_max_sinks]} {
+    set cloned 0
+    foreach gate [$block getInsts] {
+        set output [$gate findITerm GCLK]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set output [$output getNet]
+        set sinks [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $sinks] <= $gate_max_sinks} continue
+
+        # halves along the longer side until each group is small enough
+        set groups [list $sinks]
+        set done {}
+        while {[llength $groups]} {
+            set group [lindex $groups 0]
+            set groups [lrange $groups 1 end]
+            if {[llength $group] <= $gate_max_sinks} {
+                lappend done $group
+                continue
+            }
+            set places [lmap iterm $group {pin_place $iterm}]
+            set xs [lmap place $places {lindex $place 0}]
+            set ys [lmap place $places {lindex $place 1}]
+            set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+            set sorted [lmap entry [lsort -real -index 1 [lmap iterm $group place $places {
+                list $iterm [lindex $place $axis]}]] {lindex $entry 0}]
+            set half [expr {[llength $sorted] / 2}]
+            lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        }
+
+        lassign [centroid [lindex $done 0]] x y
+        $gate setLocation [dbu $block $x] [dbu $block $y]
+        set count 0
+        foreach group [lrange $done 1 end] {
+            set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_[incr count]]
+            set net [odb::dbNet_create $block [$output getName]_clone_$count]
+            $net setSigType [$output getSigType]
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$clone findITerm GCLK] connect $net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lassign [centroid $group] x y
+            $clone setLocation [dbu $block $x] [dbu $block $y]
+            $clone setPlacementStatus PLACED
+        }
+        incr cloned $count
+        puts "[plain_name $gate]: [llength $sinks] sinks over [llength $done] gates"
+    }
+    global_connect
+    puts "$cloned clock gate clones"
+}
+
 # pins follow the logic they serve, inside their gaps; a speed grade takes
 # release 1.0's pins instead
 if {$pin_source eq ""} {

@@ -241,6 +241,39 @@ foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_config_clus
     puts [format "%s on clk_cfg, %.0f um from the clk_cfg flops' centre" [plain_name [lindex $entry 1]] [lindex $entry 0]]
 }
 
+# with spare_dmd_clusters set, a flop of the clusters nearest the FIFO's
+# clk_dmd write side, other than the clk_cfg ones, is a clk_dmd sink
+if {[info exists spare_dmd_clusters] && $spare_dmd_clusters > 0} {
+    set dmd_x {}
+    set dmd_y {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $scan_flop || [string match spare_* [$inst getName]]} continue
+        if {[clock_port [[$inst findITerm CLK] getNet]] ne "clk_dmd"} continue
+        lassign [centre $block $inst] cx cy
+        lappend dmd_x $cx
+        lappend dmd_y $cy
+    }
+    if {![llength $dmd_x]} {
+        error "no clk_dmd flop found"
+    }
+    set dmd_x [mean $dmd_x]
+    set dmd_y [mean $dmd_y]
+    set clock_dmd [[$block findBTerm clk_dmd] getNet]
+    set ranked {}
+    foreach inst $flops {
+        if {![string match *_1 [plain_name $inst]]} continue
+        if {[[[$inst findITerm CLK] getNet] getName] ne [$clock_core getName]} continue
+        lassign [centre $block $inst] cx cy
+        lappend ranked [list [expr {abs($cx - $dmd_x) + abs($cy - $dmd_y)}] $inst]
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_dmd_clusters - 1}]] {
+        set iterm [[lindex $entry 1] findITerm CLK]
+        $iterm disconnect
+        $iterm connect $clock_dmd
+        puts [format "%s on clk_dmd, %.0f um from the clk_dmd flops' centre" [plain_name [lindex $entry 1]] [lindex $entry 0]]
+    }
+}
+
 odb::dbDoubleProperty_create $block spare_cell_area $spare_area
 puts [format "%d spare clusters of %d cells on a %.1f x %.1f um grid, %.0f um2" $cluster \
     [llength [join $spare_cells]] $pitch_x $pitch_y $spare_area]
