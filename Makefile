@@ -39,7 +39,8 @@ all: test
 
 # landing checks
 test: test-function test-function-eco test-function-grade eco-bench-release-1.0 test-function-dec-held \
-	dec-held-bench-release-1.3 proofs test-flow test-early check-floor grade-check-floor spares-check-placed
+	dec-held-bench-release-1.3 test-function-lp lp-trace proofs test-flow test-early check-floor grade-check-floor \
+	spares-check-placed lp-check-placed
 
 test-function:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function

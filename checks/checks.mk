@@ -181,7 +181,7 @@ spares-bad:
 	@FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" CHECK_ODB=$(firstword $(CHECK_SPARE_ODBS)) CHECK_BAD=$(CHECK_BAD) \
 		CHECK_SPARE_MAP=$(CHECK_SPARE_MAP) \
 		$(CHECKS_OPENROAD) checks/spares_bad.tcl > $(CHECK_BAD)/make.log 2>&1 || { tail -n 5 $(CHECK_BAD)/make.log; exit 1; }
-	@for bad in missing_cluster design_tie $(if $(CHECK_SPARE_MAP),map_tie); do \
+	@for bad in missing_cluster design_tie $(if $(CHECK_SPARE_MAP),map_tie) $$(test -f $(CHECK_BAD)/dmd_clock.odb && echo dmd_clock); do \
 		if $(CHECKS_MAKE) spares CHECKS_OUT=$(CHECK_BAD)/$$bad CHECK_SPARE_ODBS=$(CHECK_BAD)/$$bad.odb \
 			$(if $(CHECK_SPARE_MAP),CHECK_SPARE_MAP=$(CHECK_SPARE_MAP) CHECK_SPARE_MAP_ODBS=$(CHECK_BAD)/$$bad.odb); then \
 			echo "the spare check passed $$bad.odb"; exit 1; \

@@ -1,9 +1,11 @@
 # bad copies of a placed database for the spare check: one cluster removed,
-# and one spare input moved to a tie net of the design
+# one spare input moved to a tie net of the design, and a clk_dmd flop moved
+# to clk_core where the settings give such flops
 source flow/settings.tcl
 source flow/util.tcl
 set out $::env(CHECK_BAD)
 file mkdir $out
+file delete $out/dmd_clock.odb
 
 proc copy_block {} {
     set db [odb::dbDatabase_create]
@@ -44,6 +46,28 @@ $pin disconnect
 $pin connect $design_tie
 $spare setDoNotTouch 1
 odb::write_db $db $out/design_tie.odb
+
+# with clk_dmd flops in the settings, one of them back on clk_core
+if {[info exists spare_dmd_clusters] && $spare_dmd_clusters > 0} {
+    lassign [copy_block] db block
+    set core [[$block findBTerm clk_core] getNet]
+    set dmd [[$block findBTerm clk_dmd] getNet]
+    set moved ""
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
+        set pin [$inst findITerm CLK]
+        if {[clock_port [$pin getNet]] ne "clk_dmd"} continue
+        $pin disconnect
+        $pin connect $core
+        set moved [$inst getName]
+        break
+    }
+    if {$moved eq ""} {
+        error "no spare flop on clk_dmd"
+    }
+    puts "$moved moved to clk_core"
+    odb::write_db $db $out/dmd_clock.odb
+}
 
 # with a map, a mapped pin left on its release 1.3 tie net
 if {[info exists ::env(CHECK_SPARE_MAP)] && $::env(CHECK_SPARE_MAP) ne ""} {

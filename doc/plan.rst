@@ -404,3 +404,67 @@ and Via2 change.  Its budgets:
        covered mapped pins, 29 in all
 
 The run records 23 and 24 give the results.
+
+Release 1.5: the 115 MHz part with power recovered
+--------------------------------------------------
+
+Release 1.5 is release 1.4's function synthesized again at 8.70 ns with
+release 1.0's settings and laid out in release 1.0's outline and pins, with
+release 1.3's spare grid, for the 115 MHz part's next full-mask revision.
+Its power goal is 66.0 mW on the bench's workload at the typical corner.
+Every change comes from a line of the power breakdown of release 1.4 at
+8.70 ns (run record 25), and none changes a latency, the pipeline, the east
+output registers or a port's behaviour, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - breakdown line
+     - budget
+   * - ``REN`` and ``WEN`` low while ``MEN`` is low (``sram_2p_512x32``)
+     - 120,379 disabled edges with ``REN`` at 1 and 96,056 with ``WEN`` at 1,
+       at 0.323 and 0.539 pJ
+     - 0.50 mW, measured
+   * - a record of the words written since a process's last clear, in
+       groups of eight, so that a clear sweep writes only those groups of a
+       process that a combine touched (``harq_ctrl``, ``acc_bank``); the
+       sweep keeps its length and handshakes, and the power-up sweep writes
+       every word
+     - 9,216 clear writes of a process already clear and 4,916 of words not
+       written since the last clear, at 42.3 pJ
+     - 3.0 mW, measured
+   * - clock gates on the descriptor input register, the slot fields, the
+       readout request queue and its output register, the readout's queued
+       and current fields, the packet, subpacket and error counters and the
+       register unit's answer data and AXI address and data, 759 flops
+       behind 27 gates, each enabled from registers or, for the descriptor
+       register, through one gate from its port
+     - 693 flops of the named groups at 2.88 mW, holding through a feedback
+       multiplexer
+     - 2.3 mW, estimate
+   * - one clock gate for the lanes' pipeline registers, on while an
+       operation is taken or any valid bit is set, 1,118 flops
+     - 6.58 mW in the lanes' registers, idle in 38.6% of the cycles
+     - 2.5 mW, estimate
+   * - a clock tree of ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8``
+       repeaters every 600 um, in place of release 1.4's ``sg13g2_buf_16``
+       tree built for 8.138 ns
+     - 14.76 mW of clock network in release 1.4 against 12.99 mW in release
+       1.1
+     - 1.8 mW, measured difference of two existing trees
+   * - downsizing after routing off the critical paths, to a setup floor
+       of 0.087 ns, clock cells, hold cells, east output drivers and spares
+       left alone
+     - 5.28 mW of combinational logic
+     - a few tenths of a mW, estimate
+
+Words taken and available cycles are left free-running (their enable is on in
+about half the cycles), as is the clear record itself.  The bank read-data
+and write registers were not gated: their enables come through the
+crossbar, not from a register.
+
+The starting utilization must stay within 52% plus or minus 0.5 points with
+the spares counted (design review P5), so the cell area may move between
+about -6% and +1.7% of release 1.1's netlist with spares.  The changes
+remove feedback multiplexers and add 28 gates and 32 flops of record.

@@ -96,6 +96,25 @@ lp-counts: lp-src
 	$(MAKE) --no-print-directory -f eco/low_power/counts.mk lp-counts COUNTS_SRC=build/low_power/src \
 		COUNTS_OUT=$(LP_COUNTS)/lp
 
+# the counts must show each macro change at work, since no port shows it: a
+# clear that writes every word again is a surviving mutant of the sign-off's
+# draw, and a bench sees no difference
+.PHONY: lp-counts-check lp-counts-bad
+lp-counts-check: lp-counts
+	python3 -B eco/low_power/counts_check.py --base $(LP_COUNTS)/dec_held/counts.csv \
+		--patched $(LP_COUNTS)/lp/counts.csv
+
+# the same check on a copy whose banks clear every word, which must fail it
+LP_COUNTS_BAD_SED := s/assign clear_write = clear_active && .*;/assign clear_write = clear_active;/
+lp-counts-bad: lp-counts
+	rm -rf $(LP_COUNTS)/bad/src && mkdir -p $(LP_COUNTS)/bad && cp -r build/low_power/src $(LP_COUNTS)/bad/src
+	sed -i -E '$(LP_COUNTS_BAD_SED)' $(LP_COUNTS)/bad/src/rtl/acc_bank.sv
+	grep -q 'assign clear_write = clear_active;' $(LP_COUNTS)/bad/src/rtl/acc_bank.sv
+	$(MAKE) --no-print-directory -f eco/low_power/counts.mk lp-counts COUNTS_SRC=$(LP_COUNTS)/bad/src \
+		COUNTS_OUT=$(LP_COUNTS)/bad
+	if python3 -B eco/low_power/counts_check.py --base $(LP_COUNTS)/dec_held/counts.csv \
+		--patched $(LP_COUNTS)/bad/counts.csv; then echo "the counts check passed a copy that clears every word"; exit 1; fi
+
 # the power breakdown of the sign-off run's per-instance power, for the
 # hand-off views
 lp-breakdown: lp-counts
@@ -109,4 +128,4 @@ lp-breakdown: lp-counts
 # 1.4's, cycle for cycle, and its failure on a copy with one reset value changed
 .PHONY: lp-trace lp-trace-bad
 lp-trace lp-trace-bad: lp-src
-	$(MAKE) --no-print-directory -f eco/low_power/trace.mk $@
+	$(MAKE) --no-print-directory -f eco/low_power/trace.mk $@ TRACE_SRC_MADE=1

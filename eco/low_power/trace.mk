@@ -32,9 +32,11 @@ TRACE_OTHER_FILES := $(patsubst $(TRACE_PATCHED_SRC)/%,$(TRACE_OTHER_SRC)/%,$(ca
 
 .PHONY: lp-trace lp-trace-bad trace-src FORCE
 
-# release 1.4's and 1.5's copies, through the top Makefile
+# release 1.4's and 1.5's copies, through the top Makefile, unless the top
+# Makefile has just made them (two makes must not hash one copy at once)
+TRACE_SRC_MADE ?=
 trace-src:
-	$(MAKE) --no-print-directory lp-src
+	$(if $(TRACE_SRC_MADE),@true,$(MAKE) --no-print-directory lp-src)
 
 $(TRACE_BUILD)/cells.sv:
 	mkdir -p $(TRACE_BUILD)
