@@ -97,7 +97,7 @@ release: $(SIGNOFF_FINALS) $(SIGNOFF_VIEWS)
 	for run in $(SIGNOFF_RUNS); do tail -n 1 build/signoff_$${run%%:*}.log build/release_$${run%%:*}.log; done
 	grep -H . build/signoff_*.peak build/release_*.peak
 	$(signoff_checks)
-	$(MAKE) lp-breakdown
+	$(MAKE) lp-breakdown lp-power-check lp-power-check-bad lp-counts-check
 	exit $$(( $$(cat $(call signoff_status,signoff) $(call signoff_status,release) \
 		$(foreach check,$(SIGNOFF_CHECKS),build/checks_$(lastword $(subst :, ,$(check))).exit) | paste -sd+) ))
 

@@ -21,7 +21,11 @@ change in those spares, was reviewed once from the requirements, the plan,
 the RTL, release 1.3's scripts and the sign-off command's notes on frozen
 tables and ECOs, without a database, so its slacks, pin coverage and cluster
 distances were estimates; its five findings (D1 to D5) changed the plan
-before the map was written.  Runs named in the last column are bench runs (``+test=NAME``),
+before the map was written.  The plan of release 1.5, the 115 MHz part with
+its power recovered, was reviewed once from the requirements, the plan, the
+RTL, the kit's Liberty and the earlier releases' measured figures; the
+reviewer ran nothing, so its savings were estimates, and its five findings
+(P1 to P5) changed the plan before the power breakdown was made.  Runs named in the last column are bench runs (``+test=NAME``),
 Murphi models (``make model``), flow stages or sign-off checks.
 
 .. list-table::
@@ -346,3 +350,58 @@ Murphi models (``make model``), flow stages or sign-off checks.
      - the frozen check of both release 1.4 configurations (``layers``); the
        changed-mask list from the per-layer XOR of the two GDS
        (``make dec-held-masks``), seen to fail on a GDS with a moved cell
+   * - P1
+     - high
+     - a lighter tree built to the first budget's 2.04 ns of insertion at
+       the east output registers makes the ``dec_*`` outputs arrive near
+       3.21 ns against 2.784 ns required, since about 1.07 ns lies between
+       those registers' clock pins and the pins; the east offset cannot grow,
+       because the scan-shift output hold keeps only +0.011 to +0.024 ns
+     - the east registers arrive at most about 1.6 ns after the clock pin at
+       the slow corner, the east offset stays at -0.30 / -0.15 ns and the
+       ``clk_core`` mean at most about 1.9 ns; the tree's saving is found
+       inside that
+     - the insertion check's limits on release 1.5's database (``make
+       lp-checks``, seen to fail at 0.5 ns); ``dec_*`` output setup and
+       shift output hold in its sign-off (runs 26 and 27)
+   * - P2
+     - high
+     - the macro-enable lever saves nothing, since every port is already
+       enabled only for an access; what the Liberty still charges is a
+       disabled edge with ``REN`` or ``WEN`` at 1 and clear writes whose data
+       nothing uses
+     - ``REN`` and ``WEN`` are low whenever ``MEN`` is low, and a per-process
+       record of the words written since the last clear lets the sweep skip
+       the macro writes of clear processes and untouched words; the sums at
+       the decoder stay the same
+     - the macro lines of the power breakdown before and after (run 25,
+       ``make lp-counts-check``, seen to fail on a copy whose banks clear
+       every word); the locked bench and the port trace on the patched RTL
+   * - P3
+     - high
+     - the long-code store and the readout buffer are gated already, and the
+       rest that loads rarely is about 700 flops, worth about 2 mW; a new
+       layout with spares starts near 72 mW, not 71.6 mW
+     - the gated groups leave the candidates, the remaining ones are named
+       and budgeted from the breakdown, and the start is estimated before
+       the levers are sized
+     - the register-group and clock lines of the power breakdown and the
+       start estimate at placement (run 25)
+   * - P4
+     - medium
+     - the lanes' history is a delay line indexed by cycles; gated per
+       operation, a one-cycle bubble leaves it a cycle behind and a later
+       operation adds to a stale word
+     - a lane is gated only as a whole, on while an operation is taken or
+       any valid bit is set, budgeted at the measured idle share of 38.6%
+     - the locked bench's ``forward`` and ``saturate`` runs and the port
+       trace against release 1.4 on every run (``make lp-trace``); the lane
+       mutants of the sign-off's draw
+   * - P5
+     - medium
+     - the utilization band was computed on cells and macros; on cells alone
+       it is about -6% to +1.7% of release 1.1's cell area
+     - the band is stated in cell area, and a lever that would leave it is
+       not taken
+     - the starting-utilization check on release 1.5's placed database
+       (``make lp-check-floor``)

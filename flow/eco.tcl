@@ -59,7 +59,7 @@ proc buffer_driver {pin master name} {
 # cells, the east output registers and their port drivers, and the spares as
 # they are
 proc recover_power_off_critical {} {
-    global block eco_recover_power eco_recover_margin
+    global block eco_recover_power eco_recover_margin eco_drive_buffer
     set kept {}
     foreach net [tree_nets 1] {
         foreach iterm [$net getITerms] {
@@ -83,14 +83,46 @@ proc recover_power_off_critical {} {
     foreach inst $kept {
         $inst setDoNotTouch 1
     }
+    # The floor is kept with 40 ps in hand, because the resized cells' nets
+    # are routed again afterwards, and in release 1.5's first routed run
+    # that took 24 ps from a path the recovery had left at the floor.
+    set margin [expr {$eco_recover_margin + 0.04}]
     set before [worst_slack -max]
-    repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
-    set after [worst_slack -max]
+
+    # Delay cells are buffers to the resizer, and it took them for the
+    # reset buffers, which broke the slew limit and the recovery check of
+    # scan shift, where the reset synchronizers are bypassed.
+    set delay_cells [get_lib_cells */sg13g2_dlygate*]
+    set_dont_use $delay_cells
+    repair_timing -recover_power $eco_recover_power -setup_margin $margin
+    unset_dont_use $delay_cells
+
     foreach inst $kept {
         $inst setDoNotTouch 0
     }
-    puts [format "power recovery: %d cells held, setup slack %.3f ns before and %.3f ns after" \
-        [llength $kept] $before $after]
+
+    # the recovery can leave a driver over its limits or a path below its
+    # margin, which buffering and sizing then lift
+    set fixed 0
+    foreach pin [electrical_misses -max_capacitance] {
+        buffer_driver $pin $eco_drive_buffer eco_recover_drive_[incr fixed]
+    }
+    foreach pin [electrical_misses -max_slew] {
+        if {[get_property $pin direction] eq "output"} {
+            buffer_driver $pin $eco_drive_buffer eco_recover_drive_[incr fixed]
+        } else {
+            set net [get_nets -of_objects $pin]
+            insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell $eco_drive_buffer \
+                -location [pin_place [sta::sta_to_db_pin $pin]] \
+                -buffer_name eco_recover_drive_[incr fixed] -net_name eco_recover_drive_net_$fixed
+        }
+    }
+    if {[worst_slack -max] < $margin} {
+        repair_timing -setup -setup_margin $margin -skip_buffer_removal
+    }
+    set after [worst_slack -max]
+    puts [format "power recovery: %d cells held, %d buffers for slew and capacitance, setup slack %.3f ns before and %.3f ns after" \
+        [llength $kept] $fixed $before $after]
 }
 
 set early {}
@@ -159,7 +191,7 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical && 
     set hold_setup_margin $eco_setup_margin
     if {$recover} {
         recover_power_off_critical
-        set hold_setup_margin $eco_recover_margin
+        set hold_setup_margin [expr {$eco_recover_margin + 0.04}]
     }
     free_test_ports
     repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $eco_hold_margin -max_buffer_percent 10

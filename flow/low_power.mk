@@ -129,3 +129,24 @@ lp-breakdown: lp-counts
 .PHONY: lp-trace lp-trace-bad
 lp-trace lp-trace-bad: lp-src
 	$(MAKE) --no-print-directory -f eco/low_power/trace.mk $@ TRACE_SRC_MADE=1
+
+# the power goal with the macros charged by their counted edges, which stands
+# in for the sign-off's macro figure (see signoff/pending); it fails on
+# release 1.4's sign-off run at 8.70 ns
+LP_POWER_GOAL_MW := 66.0
+.PHONY: lp-power-check lp-power-check-bad
+lp-power-check: lp-counts
+	python3 -B eco/low_power/power_check.py --report build/signoff/lp/report.json \
+		--counts $(LP_COUNTS)/lp/counts.csv --goal $(LP_POWER_GOAL_MW)
+
+lp-power-check-bad: lp-counts
+	if python3 -B eco/low_power/power_check.py --report build/signoff/dec_held_115m/report.json \
+		--counts $(LP_COUNTS)/dec_held/counts.csv --goal $(LP_POWER_GOAL_MW); then \
+		echo "the power check passed release 1.4 at 8.70 ns"; exit 1; fi
+
+# the power estimate of the clock-tree database on the workload, to judge a
+# change before routing (flow/power_estimate.mk)
+.PHONY: lp-estimate
+lp-estimate: lp-src
+	$(MAKE) --no-print-directory -f flow/power_estimate.mk power-estimate EST_ODB=$(LP_BUILD)/6_cts.odb \
+		EST_DESIGN=eco/low_power/design.json EST_OUT=$(LP_BUILD)/estimate EST_THREADS=$(THREADS)
