@@ -156,14 +156,13 @@ spares:
 		CHECK_SPARE_MAP=$(CHECK_SPARE_MAP) CHECK_SPARE_MAP_ODBS="$(CHECK_SPARE_MAP_ODBS)" \
 		CHECK_CHAINS=$(CHECK_CHAINS) $(CHECKS_OPENROAD) checks/spares.tcl)
 
-# the setup floor of a release that downsizes after routing, on the flow's
-# extraction at the slow corner
+# the setup floor of a release that downsizes after routing, on the sign-off
+# command's timing of its final layout
 CHECK_SETUP_FLOOR_NS ?= 0.087
-CHECK_SPEF ?= $(basename $(CHECK_ODB))_slow.spef
+CHECK_SIGNOFF_REPORT ?=
 setup_floor:
-	$(call check_run,setup_floor,setup_floor,CHECK_ODB=$(CHECK_ODB) CHECK_SPEF=$(CHECK_SPEF) \
-		CHECK_SETUP_FLOOR_NS=$(CHECK_SETUP_FLOOR_NS) FLOW_FUNC_SDC=$(CHECK_FUNC_SDC) \
-		FLOW_GRADE_SETTINGS="$(CHECK_GRADE_SETTINGS)" $(CHECKS_OPENROAD) checks/setup_floor.tcl)
+	$(call check_run,setup_floor,setup_floor,python3 -B checks/setup_floor.py --report $(CHECK_SIGNOFF_REPORT) \
+		--floor $(CHECK_SETUP_FLOOR_NS))
 
 # the clock slew is measured only where an SDC limits it
 clock_slew:

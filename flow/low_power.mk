@@ -60,7 +60,8 @@ LP_CHECKS := CHECK_ODB=$(LP_BUILD)/final.odb CHECK_GDS=$(LP_BUILD)/final.gds CHE
 	CHECK_SDC="sdc/func.sdc sdc/shift.sdc" CHECK_FUNC_SDC=sdc/func.sdc CHECK_SCHEDULE=$(LP_SCHEDULE) \
 	CHECK_GRADE_SETTINGS="$(LP_SETTINGS)" CHECK_CORE_MEAN_NS=$(LP_CORE_MEAN_NS) \
 	CHECK_INSERTION_ARGS='--mean-limit $(LP_CORE_MEAN_NS) --row-limit "east output registers=$(LP_EAST_LATEST_NS)"' \
-	CHECK_SPARE_ODBS="$(LP_BUILD)/4_place.odb $(LP_BUILD)/final.odb" CHECK_RESET_ARGS=+read_error
+	CHECK_SPARE_ODBS="$(LP_BUILD)/4_place.odb $(LP_BUILD)/final.odb" CHECK_RESET_ARGS=+read_error \
+	CHECK_SIGNOFF_REPORT=build/signoff/lp/report.json
 lp-checks:
 	$(MAKE) checks CHECKS_OUT=build/checks/lp $(LP_CHECKS) CHECK_EXTRA="spares setup_floor"
 
