@@ -59,9 +59,9 @@ test-early: place
 # sign-off runs share the machine, each a minute after the one before so
 # that their writes of the record do not meet, and each exit status and
 # peak memory waits beside its report until the checks have run.
-SIGNOFF_RUNS := full:$(CONFIG) saturation:$(ECO_CONFIG) grade:$(GRADE_CONFIG) spares:$(SPARES_CONFIG) \
-	spares_115m:$(SPARES_115M_CONFIG) dec_held:$(DEC_HELD_CONFIG) dec_held_115m:$(DEC_HELD_115M_CONFIG) \
-	lp:$(LP_CONFIG)
+SIGNOFF_RUNS := lp:$(LP_CONFIG) full:$(CONFIG) saturation:$(ECO_CONFIG) grade:$(GRADE_CONFIG) \
+	spares:$(SPARES_CONFIG) spares_115m:$(SPARES_115M_CONFIG) dec_held:$(DEC_HELD_CONFIG) \
+	dec_held_115m:$(DEC_HELD_115M_CONFIG)
 SIGNOFF_CHECKS := checks:full eco-checks:saturation grade-checks:grade spares-checks:spares \
 	spares-checks-115m:spares_115m dec-held-checks:dec_held dec-held-checks-115m:dec_held_115m lp-checks:lp
 SIGNOFF_FINALS := final eco-final eco-synth grade-final spares-final dec-held-final dec-held-synth lp-final
