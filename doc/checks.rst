@@ -293,6 +293,24 @@ layer with its own name counts as a mask, marker layers included.
 ``make dec-held-checks-115m`` repeats clock_skew, insertion and offsets with
 release 1.0's constraints.
 
+Power recovery
+--------------
+
+``make lp-checks`` runs every check above on release 1.5's database
+(``build/harq_combiner_lp``) with release 1.0's constraints, the release's
+schedule and the spare check, with three changes.  The insertion check also
+limits the clk_core mean to 1.90 ns and the latest east output register to
+1.60 ns at the slow corner (``--mean-limit``, ``--row-limit``), the bounds of
+design review P1.  The spare check counts the flops on ``clk_dmd`` against
+the settings (two) and requires each in that clock's chain.  The setup floor
+(``checks/setup_floor.py``) reads the sign-off command's report of the final
+layout and fails if any mode's setup slack at the slow corner is below
+0.087 ns, the floor that the downsizing after routing must keep.
+``make lp-counts-check`` and ``make lp-power-check`` read the workload's macro
+counts: the first that every macro change is at work, the second the power
+with the macros charged edge by edge against the goal of 66.0 mW, which
+stands in for the sign-off's macro figure (see the README).
+
 Failure runs
 ------------
 
@@ -368,4 +386,27 @@ an instance renamed.
      - release 1.4's GDS with one standard cell moved by 0.48 um
        (``make dec-held-masks-bad``)
      - ``masks outside the allowed list changed: Activ GatPoly pSD Cont``
-
+   * - insertion with limits
+     - release 1.5's final database with a clk_core mean limit and an east
+       limit of 0.5 ns (``make lp-checks-bad``)
+     - both limits over
+   * - setup_floor
+     - release 1.5's sign-off report with a floor of 8.7 ns (``make
+       lp-checks-bad``)
+     - FAIL with each mode's slack
+   * - spares with ``clk_dmd`` flops
+     - release 1.5's placed database with ``spare_08_sdfrbpq_1_1`` moved to
+       ``clk_core`` (``make lp-checks-bad``)
+     - ``1 spare flops on clk_dmd, the settings give 2``
+   * - macro counts
+     - release 1.5's RTL with every clear writing all its words (``make
+       lp-counts-bad``)
+     - ``clear_unused_process_clear 9216; clear_unused_word_unwritten 4916
+       over 1229``
+   * - power with counted macro edges
+     - release 1.4's sign-off run at 8.70 ns (``make lp-power-check-bad``)
+     - 73.59 mW against the goal of 66.0 mW
+   * - port trace
+     - release 1.4's RTL with ``s_axi_rresp`` reset to SLVERR (``make
+       lp-trace-bad``)
+     - every run differs at the first ``clk_cfg`` edge

@@ -633,3 +633,12 @@ Release 1.4 keeps this floorplan cell for cell.  Its change uses the
 readout's registers, the ``o21ai_1`` of cluster 28, and six cells of cluster
 29, about 100 um from the ``ERROR`` and read-data registers; the set net
 runs about 1.2 mm between clusters 23 and 29 on Metal2 and Metal3.
+
+Release 1.5 takes release 1.0's outline, macros, power grid and pins, and
+release 1.3's spare grid, with its own netlist.  Two clusters near the
+FIFO's write side, 63 and 252 um from the centre of the ``clk_dmd``
+registers, give one flop each to ``clk_dmd``.  The place stage clones every
+clock gate with more than 48 sinks after the rough placement, one clone at
+the centre of each group of nearby sinks, so that every gate stands beside
+its registers.  The starting utilization with spares is 52.25% (run 26),
+inside 52% plus or minus 0.5 points.

@@ -236,6 +236,35 @@ clusters 27 and 30.  ``make dec-held-views`` builds release 1.3's views from
 the changed database, and ``make dec-held-list`` adds the spare list with the
 used cells marked and the map.
 
+Release 1.5: the 115 MHz part with power recovered
+--------------------------------------------------
+
+Release 1.5, built in ``build/harq_combiner_lp``, is the layout that the
+115 MHz chip takes at its next full-mask revision.  Its function at the
+ports is release 1.4's, cycle for cycle, including ``ERROR`` bit 6, so
+firmware written for release 1.4 needs no change.  It is a new synthesis and
+layout at 8.70 ns in release 1.0's outline and with its pins, and it is
+signed off at 8.70 ns alone (``harq_combiner_lp``); it is not a 122.88 MHz
+part.  Power on the bench's workload at the typical corner is given in the
+README with the run that measured it.
+
+Inside, the macros' read and write enables are low whenever a port is
+disabled, a clear writes only the words that a combine touched since the
+last clear, and 28 clock gates stop rarely loaded register groups and the
+lanes' pipeline while they hold.  None of this is visible at the ports.  In
+scan shift ``scan_en`` opens every gate, so the chains shift as in the
+earlier releases.
+
+The spare grid and cluster contents are release 1.3's, all unused, and the
+two clusters nearest the FIFO's write side each give one flop to
+``clk_dmd``, in that clock's scan chain, so that a later metal-only change in
+the demodulator domain has a flop of its own.  Three clusters give one to
+``clk_cfg`` as before.  ``make lp-views`` builds release 1.3's set of views
+from the release's database, ``make lp-list`` the spare list, and the
+release run adds the power breakdown
+(``harq_combiner_power_breakdown.txt``) from the sign-off's per-instance
+power.
+
 Outline and pins
 ----------------
 

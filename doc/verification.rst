@@ -537,3 +537,44 @@ The Python model's ``decoder_edge`` is checked only by its self-test.  In
 extra runs outside the design JSON, ``+test=axi +seed=3`` at 8.138 ns fails
 with ``AVAIL_CYCLES went from 406 to 441 while idle``, on release 1.1's
 bench and RTL as well; it was not investigated.
+
+Release 1.5
+-----------
+
+Release 1.5 changes only power, so its verification shows that nothing at
+the ports changed and that each change does its work.  Its RTL patch
+(``eco/low_power/rtl.patch``) is applied by make after release 1.4's patches,
+to a copy in ``build/low_power/src``, and release 1.4's bench, model and
+cases run on it unchanged: ``make lp-bench`` passes 12 of 12 runs at
+8.70 ns.
+
+``make lp-trace`` runs every run of the design JSON on release 1.4's RTL and
+on release 1.5's, both with release 1.4's bench and a monitor bound into
+``harq_combiner`` (``eco/low_power/trace.sv``) that records every input and
+output port at each rising edge of the three clocks.  The two traces must be
+identical, edge for edge; all 12 are.  ``make lp-trace-bad`` changes the
+reset value of ``s_axi_rresp`` in a copy of release 1.4's RTL, which the
+bench does not notice, and the comparison fails on every run at the first
+``clk_cfg`` edge.  The trace sees only what the 12 runs stimulate, and scan
+stays off in all of them.
+
+The macro changes leave every port as it was, so the bench cannot see them.
+``make lp-counts-check`` runs the workload with a monitor bound into each
+macro wrapper (``eco/low_power/counts.sv``) on both releases and fails if
+release 1.5 has a disabled edge with ``REN`` or ``WEN`` at 1, a clear write
+of a process already clear, or more clear writes of unwritten words than a
+quarter of release 1.4's.  Every read of the workload is also checked
+against a shadow copy of each macro.  ``make lp-counts-bad`` makes every
+clear write all its words, and the check fails on it.
+
+The sign-off command's coverage and mutants on the patched design meet the
+locked bars: lines 100%, branches 99.2% (the three branches missed in
+release 1.4), all-draw mutants 30 of 30 and control-draw mutants 18 of 20.
+One control survivor is in the new logic: the skip term of a bank's clear
+stuck at 1, so that every clear writes all 64 words as in release 1.4.  Its
+effect is 3.1 mW of macro power and nothing at the ports, so no bench check
+can find it, and the bench may not reach inside the design; the counts check
+above fails on it.  The other survivor is release 1.0's FIFO hold-off
+mutant.  Hand mutants of the record that skip too much (reach compared with
+``<``, reach never raised, one clear clearing every process's record) each
+failed at least one bench run.

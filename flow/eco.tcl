@@ -79,6 +79,44 @@ proc recover_power_off_critical {} {
             }
         }
     }
+
+    # Buffers, the reset tree and the drivers of the macros' inputs keep
+    # their cells as well: the signed-off layout of run 26 had a downsized
+    # buffer over its load limit, a macro input over its slew limit and a
+    # slower reset tree, which scan shift times from the port and the
+    # recovery, in the functional mode, never sees.
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend kept $inst
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] eq "RESET_B" || [[$inst getMaster] isBlock]} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    set seen {}
+    for {set level 0} {$level < 8 && [llength $nets]} {incr level} {
+        set next {}
+        foreach net [lsort -unique $nets] {
+            if {[dict exists $seen $net] || [$net getSigType] in {POWER GROUND}} continue
+            dict set seen $net 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                lappend kept $driver
+                if {[$driver findITerm CLK] ne "NULL"} continue
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
     set kept [lmap inst [lsort -unique $kept] {expr {[$inst isDoNotTouch] ? [continue] : $inst}}]
     foreach inst $kept {
         $inst setDoNotTouch 1

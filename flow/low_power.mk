@@ -24,7 +24,7 @@ LP_SETTINGS := flow/spares.tcl flow/low_power.tcl
 LP_SCHEDULE := flow/skew_schedule_lp.csv
 LP_FLOW := FLOW_DESIGN=eco/low_power/design.json FLOW_BUILD=$(LP_BUILD) FLOW_FUNC_SDC=sdc/func.sdc \
 	FLOW_SHIFT_SDC=sdc/shift.sdc FLOW_SCHEDULE=$(LP_SCHEDULE) FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" \
-	FLOW_TABLE=lp FLOW_README_IMAGE=$(LP_BUILD)/readme.png FLOW_PIN_SOURCE=$(FLOW_BUILD)/4_place.odb
+	FLOW_TABLE=lp FLOW_README_IMAGE=runs/layout_lp.png FLOW_PIN_SOURCE=$(FLOW_BUILD)/4_place.odb
 
 LP_TARGETS := synth floorplan place timing scan cts groute route eco final image views check-floor \
 	clocking-table readme-image

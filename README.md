@@ -463,7 +463,10 @@ spare check on the placed database (`make spares-check-placed`),
 `signoff run --only lock,design,bench` on both release 1.4 configurations
 (`make test-function-dec-held`, the 1.4 bench at 8.138 and 8.70 ns), and
 `make dec-held-bench-release-1.3` (the 1.4 bench must fail on release 1.3's
-RTL, on bit 6). So CI
+RTL, on bit 6), `signoff run --only lock,design,bench` on release 1.5's
+configuration (`make test-function-lp`), the port trace of release 1.5
+against release 1.4 (`make lp-trace`), and release 1.5's placement with its
+floorplan check and the spare check (`make lp-check-placed`). So CI
 runs, for release 1.0: lock, design, bench, coverage, mutants, proofs,
 placement, `--early` and the floorplan check; for release 1.1: lock,
 design, bench, coverage, mutants and the 1.1 bench's failure on the 1.0
@@ -472,7 +475,9 @@ placement; for release 1.3: the floorplan check and the spare check of its
 placement (its lock, design and bench are those of releases 1.1 and 1.2 and
 run in its full sign-off, `make test-function-spares` runs them alone);
 for release 1.4: lock, design and bench of both configurations and the 1.4
-bench's failure on release 1.3's RTL. Dry
+bench's failure on release 1.3's RTL; for release 1.5: lock, design and
+bench, the port trace against release 1.4, and the floorplan and spare
+checks of its placement. Dry
 runs of `.ci/run` on a clean clone passed in 17.7 minutes (commit 8059d6b,
 the first with the spare placement in `make test`, beside run 21's flow),
 16.2 minutes (commit 2558a75, beside run 22) and 16.4 minutes (commit
@@ -487,8 +492,15 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make signoff` | the five releases from a clean checkout, the full `signoff run` with `--record` on each of the seven configurations, `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks`, `make spares-checks-115m`, `make dec-held-checks` (with the changed-mask list) and `make dec-held-checks-115m` |
-| `make release` | `make signoff`, `make views`, `make eco-views`, `make grade-views`, `make spares-views`, `make spares-list`, `make dec-held-views`, `make dec-held-list`, and then `signoff run --release` on the seven configurations (run 24 used `make -j2 release THREADS=8`) |
+| `make signoff` | the six releases from a clean checkout, the full `signoff run` with `--record` on each of the eight configurations (three at a time, four jobs each, with each run's peak memory in `build/signoff_NAME.peak`), `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks`, `make spares-checks-115m`, `make dec-held-checks` (with the changed-mask list), `make dec-held-checks-115m` and `make lp-checks` |
+| `make release` | the six releases' flows and views (`make views`, `eco-views`, `grade-views`, `spares-views`, `spares-list`, `dec-held-views`, `dec-held-list`, `lp-views`, `lp-list`), then for each configuration `signoff run --record` followed by `signoff run --release`, three configurations at a time, the project's checks on every database, and release 1.5's power breakdown, power check and macro counts check |
+| `make lp-src`, `make lp-bench` | release 1.5's patched copy in `build/low_power/src`, and the locked bench's 12 runs on it at 8.70 ns |
+| `make lp-final`, and `lp-` before any flow target | release 1.5's flow in `build/harq_combiner_lp` |
+| `make lp-views`, `make lp-list`, `make lp-breakdown`, `make lp-clocking-table FLOW_RUN='run NN'` | release 1.5's hand-off views, spare list, power breakdown from its sign-off run, and schedule table in `doc/clocking.rst` |
+| `make lp-checks`, `make lp-checks-bad` | the project's checks on release 1.5 (insertion with the P1 limits, the setup floor, the spare check with its `clk_dmd` flops), and the spare, insertion and setup-floor checks on bad inputs that must fail them |
+| `make lp-trace`, `make lp-trace-bad` | every bench run's port trace on release 1.5 against release 1.4, and the comparison on a copy with one reset value changed, which must fail |
+| `make lp-counts-check`, `make lp-counts-bad`, `make lp-power-check`, `make lp-power-check-bad` | the workload's macro counts, which must show each macro change at work, the same on a copy whose banks clear every word, and the power with the macros charged by counted edges against 66.0 mW, which must fail on release 1.4 at 8.70 ns |
+| `make lp-estimate`, `make -f flow/power_estimate.mk power-estimate` | the workload's power estimated on a placed or clock-tree database |
 | `make dec-held-src`, `make dec-held-synth` | release 1.4's patched copy in `build/dec_held/src` and its synthesis at the grade's period |
 | `make dec-held-map`, `make dec-held-final` | the ECO map's pin access, timing and spare reserve on a copy of release 1.3's database; the ECO stage on that database, to GDS, extraction and reports in `build/harq_combiner_dec_held` |
 | `make dec-held-views`, `make dec-held-list`, `make dec-held-masks` | release 1.4's hand-off views, the spare list with the used cells marked and the map, and the changed-mask list |
@@ -555,6 +567,13 @@ release 1.3's), and `make dec-held-list` adds the spare list with a
 (`harq_combiner_eco_map.csv`) and its list of neighbours routed again
 (`harq_combiner_eco_rerouted.csv`); `make dec-held-masks` writes the
 changed-mask list (`harq_combiner_changed_masks.txt`) there.
+
+`make lp-views` builds release 1.3's set of views from release 1.5's
+database into `build/harq_combiner_lp/views/` (its constraints release
+1.0's, its schedule `flow/skew_schedule_lp.csv`), `make lp-list` adds the
+spare list, and `make lp-breakdown` the power breakdown
+(`harq_combiner_power_breakdown.txt`, with tables by kind, unit and register
+group) from the sign-off run's per-instance power and the macro counts.
 
 `doc/integration.rst` describes how the chip takes the block.
 
