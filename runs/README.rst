@@ -235,6 +235,24 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,032 (1.0), 616,613 (1.1), 636,753 (1.2), 646,220 (1.3, 1.4)
+   * - 25
+     - 02535ce (``build/lp_start``, trials)
+     - clock tree
+     - 0.152 (start), 0.155 (tree of 600 um)
+     - 0
+     - 0.051
+     - 
+     - 
+     - 624,709 (start)
+   * - 26
+     - cb17c5b to 5d90327 (development)
+     - sign-off without the record
+     - 0.200 (``lp_try1``), see the record
+     - 0
+     - 0.042
+     - 0
+     - 0
+     - 629,368
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -268,4 +286,9 @@ development: the ECO map on a copy of release 1.3's database, the routing
 attempts that found the neighbours to route again, and a sign-off whose
 routing and DRC checks found two Metal2 spacing faults that the routing
 session had not reported, fixed before run 24.  Run 24 is the release run of
-all five releases from a clean checkout.
+all five releases from a clean checkout.  Run 25 is release 1.5's power breakdown of
+release 1.4 at 8.70 ns and release 1.1, with the macro port counts, the
+start figure of a new 8.70 ns layout without the RTL changes, and the clock
+tree trials.  Run 26 is release 1.5's development layout: gate cloning and
+balancing, the power recovery after routing in three forms, and three
+sign-off runs of copies of its final database.

@@ -8,12 +8,13 @@ implemented flat in IHP SG13G2 at 8.70 ns (115 MHz) with nine
 `RM_IHPSG13_2P_512x32_c2_bm_bist` macros and four accumulate lanes, as a
 speed grade at 8.138 ns (122.88 MHz) in the same outline and pins, and as
 that grade laid out again with clusters of spare cells for metal-only
-changes, signed off at both clocks, and with a first metal-only change made
-in those spares.
+changes, signed off at both clocks, with a first metal-only change made
+in those spares, and as the 115 MHz part laid out again at 8.70 ns with its
+power recovered.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). Later commits change documents, records, the number of sign-off runs side by side and the compile options of two CI bench builds, no flow input.
+**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327), but its release run from a clean checkout is open.** Release 1.5's flow changed shared stage scripts (place, tree, ECO, spare clusters) only behind settings that the other releases do not set; no clean run has yet shown their final DEF unchanged.
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
@@ -22,6 +23,7 @@ in those spares.
 | 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20, again in 22 | SIGNOFF PASS, also with `--release` |
 | 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e | 22, again in 24 | SIGNOFF PASS in both configurations, also with `--release` |
 | 1.4 | `ERROR` bit 6 `dec_held` made in nine of release 1.3's spare cells on its routed database, with Metal1 to Metal3, Via1 and Via2 changed alone (`harq_combiner_dec_held` at 8.138 ns, `harq_combiner_dec_held_115m` at 8.70 ns, one database) | 4b40700 | 24 | SIGNOFF PASS in both configurations, also with `--release` |
+| 1.5 | release 1.4's function with power changes in its RTL, synthesized and laid out anew at 8.70 ns in release 1.0's outline and pins with spare clusters (`harq_combiner_lp`) | 5d90327 | 26 (development) | every check of the sign-off command passes but the record, which only a run with `--record` writes; the release run is open (below) |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -122,6 +124,26 @@ resized and at most 29 nets rerouted. Run 23 developed the change
 `make release` (`runs/24_release_1_4.rst`).
 
 ![release 1.4's changed wiring (green) over clusters 28 and 29](runs/layout_dec_held.png)
+
+Release 1.5 is the 115 MHz part for its next full-mask revision: release
+1.4's function, ports and timing at the pins, cycle for cycle, with power
+changes that a breakdown of release 1.4 at 8.70 ns justified
+(`runs/25_power_breakdown.rst`). Its RTL patch (`eco/low_power/rtl.patch`,
+applied after release 1.4's) drives the macros' `REN` and `WEN` low while a
+port is disabled, lets a clear skip the macro writes of words that no
+combine touched since the last clear (a record of eight bits and eight
+reaches in groups of eight words), and puts 27 groups of rarely loaded
+registers and the lanes' pipeline behind clock gates. `flow/low_power.mk`
+synthesizes it at 8.70 ns with release 1.0's settings and lays it out in
+release 1.0's floorplan with its pins and release 1.3's spare grid (two
+clusters give a flop to `clk_dmd`), with a lighter tree (`sg13g2_buf_4`
+leaves, repeaters every 600 um), large clock gates cloned beside their
+sinks, gated subtrees balanced, and downsizing after routing held to a
+0.087 ns setup floor. The locked bench passes unchanged and every port
+matches release 1.4's on every bench run (`make lp-trace`). Run 26 made the
+development layout (`runs/26_lp_layout.rst`).
+
+![layout of release 1.5](runs/layout_lp.png)
 
 ## Targets and results
 
@@ -257,6 +279,69 @@ with the flow's extraction.
 | bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 of 12; 100%, 99.2%; 29/30, 19/20 | 12 of 12 with bit 6 checked, the same coverage and mutants | 12 of 12 at 8.70 ns |
 | power, workload at typical | | 77.8 mW | 77.8 mW | 73.6 mW |
 
+### Release 1.5
+
+Figures are from run 26, the development layout of commit 5d90327:
+the sign-off command on a copy of its final database (`build/lp_try3`,
+every check passing but the record) and `make lp-checks` on it, with
+extracted parasitics and 5% OCV. The clock figures are the project's
+checks'. The release run from a clean checkout is open (see below).
+
+| target | specification or plan | release 1.4 at 8.70 ns | release 1.5 |
+|---|---|---|---|
+| setup, slow corner | slack >= 0; 0.087 ns floor after downsizing | +0.368 ns | +0.281 ns (func, `dec_valid` output); shift +3.291 ns |
+| hold, all corners and both modes | slack >= 0 | +0.011 ns (shift output hold) | +0.041 ns (func and shift, fast, bank 6 write data) |
+| skew among flops outside the schedule | <= 0.6 ns (design limit 0.45 ns) | 0.349 ns | 0.286 ns |
+| insertion delay, offsets included | <= 2.7 ns | 1.652 ns | 1.924 ns slow, 0.811 ns fast |
+| `clk_core` mean insertion, east registers (P1) | at most about 1.9 ns and 1.6 ns at slow | 1.456 ns | 1.763 ns, east 1.440 ns |
+| scheduled offsets against the schedule | within 150 ps (design limit 100 ps) | 54 ps | 85 ps (bank 5, slow) |
+| hold buffers | < 8% of cell area | 0.95% | 1.08% (415 cells, 6,777 of 629,368 um2) |
+| starting utilization, spares counted | 52% +- 0.5 points | 52.31% | 52.25% |
+| spare clusters and flops | release 1.3's grid; a `clk_dmd` flop near the FIFO's write side | 32, 64 flops | 32, 64 flops (3 on `clk_cfg`, 2 on `clk_dmd`), each in its clock's chain |
+| scan | every chain shifts with every gate open | 10 chains, 5,314 flops | 10 chains, 5,348 flops |
+| outline, pins, pin order | release 1.0's | frozen check passes | frozen check passes |
+| static IR drop | <= 3% per rail | 0.089% | 0.081% (estimate, fed as release 1.0's) |
+| DRC, LVS, antennas | clean | clean | 0 markers, LVS clean, 0 |
+| bench, coverage, mutants | all pass, 90%, 85% / 70% | 12 of 12 | 12 of 12, every port as release 1.4's on every run; 100%, 99.2%; 30/30, 18/20 |
+| power, workload at typical (`power_mw`) | at most 66.0 mW | 73.6 mW | 42.9 mW by the sign-off command; 60.8 mW with the macros charged by counted edges (`make lp-power-check`) |
+
+Power by group, in mW on the workload at the typical corner (sign-off
+command; the macro line also by counted edges, see the note below):
+
+| group | release 1.4 at 8.70 ns (run 24) | release 1.5 (run 26) |
+|---|---|---|
+| macros | 34.09 | 12.64 by the sign-off; 30.53 by counted edges |
+| clock network, gates included | 14.76 | 10.31 |
+| sequential | 19.31 | 14.46 |
+| combinational | 5.43 | 5.49 |
+| leakage | 0.01 | 0.01 |
+| total | 73.58 | 42.90; 60.79 with the macros by counted edges |
+
+Each lever's saving, and how it was measured:
+
+| lever | saving | measured by |
+|---|---|---|
+| clock tree of `sg13g2_buf_4` leaves and repeaters every 600 um | 3.5 mW | workload estimate at the tree, release 1.4's RTL, against release 1.0's tree settings (run 25, an estimate) |
+| `REN` and `WEN` low while `MEN` is low | 0.54 mW | workload counts of disabled edges at the Liberty's energies |
+| clears skip untouched words | 3.0 mW | workload counts of clear writes at the Liberty's energies (13,120 of 26,624 removed) |
+| clock gates on 27 register groups | about 3.0 mW of registers | per-instance power of `u_ctrl`, `u_regs` and `u_readout` registers, release 1.4 against release 1.5 |
+| one gate on the lanes' pipeline (idle 38.6% of the cycles) | about 1.75 mW of registers | per-instance power of the lanes' registers |
+| gated subtrees of the tree | about 1.0 mW | the clock network's drop less the tree's estimate |
+| downsizing after routing | too small to see | 37 logic gates resized |
+
+The register and clock lines of the last four come from one layout each,
+so they carry the difference of placement and tree between the two
+releases as well.
+
+The sign-off command's power analysis weights each of the macro's
+clock-pin conditions by the probabilities of `MEN`, `REN` and `WEN` as if
+they were independent. That was exact while `REN` was the inverse of the
+write enable (release 1.4 measures 34.09 mW against 34.09 mW by counted
+edges), but with `REN` and `WEN` driven from `MEN` an access counts at about
+the square of its rate, and the macro line reads 12.64 mW where the counted
+edges give 30.53 mW. The goal of 66.0 mW is met by either figure;
+`make lp-power-check` computes the second and fails on release 1.4.
+
 The plan estimated 31,000 cells. The first synthesis of the full RTL at
 LANES = 4, the largest setting the architecture allows, gave about 25,000
 logic cells, so the planned size is corrected to that figure and nothing
@@ -299,7 +384,16 @@ frozen table and the goals; every `signoff` check at both clocks with and
 without the release bars; the project's checks with the spare check reading
 the map and the reset simulation reading `ERROR` back; the changed-mask list;
 the hand-off views with the spare list marked, the map and the mask list;
-the new paths' timing; and the design review rows D1 to D5.
+the new paths' timing; and the design review rows D1 to D5. For release
+1.5: the power breakdown of release 1.4 at 8.70 ns and of release 1.1 with
+the workload's macro counts and the budget of levers; the start figure of a
+new layout (72.6 mW, an estimate); the RTL patch with the port trace against
+release 1.4 on every bench run and the macro counts check; the flow with
+its tree, gate cloning and balancing, and recovery; every check of the
+sign-off command on the development layout but the record; the project's
+checks with the insertion limits of P1, the setup floor and the `clk_dmd`
+spare flops; the power goal, by the sign-off's figure and by counted macro
+edges; and the design review rows P1 to P5.
 
 Open and weak (release 1.0, and 1.1 where the same):
 - Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
@@ -434,6 +528,47 @@ Release 1.4, open and weak:
 - `dec_ready` setup is +0.188 ns at `dec_tag[7]` (release 1.3: +0.194 ns).
   The map's estimate showed no change there, so the 6 ps come from the
   routed wiring near the readout; the path was not traced further.
+
+Release 1.5, open and weak:
+- The release run is open: `make release` in one clean checkout, with all
+  eight configurations signed off with and without the release bars and
+  the release's checks, has not finished in this session (run 27), so the
+  figures above are the development layout's (run 26) and no sign-off row
+  of `harq_combiner_lp` is in `runs/signoff.csv`. The recipe of three
+  sign-off runs of four jobs side by side was set from two measured peaks
+  (12.3 and 11.4 GB) and has not yet run through.
+- The sign-off command's macro power is low for this release (the note
+  above, and a `tool:` row in `signoff/pending` under a key of the
+  project's own). `make lp-power-check` stands in: 60.8 mW against the goal
+  of 66.0 mW, charging the macros with the workload's counted edges and
+  release 1.4's share for their other pins.
+- Mutant 93 of the sign-off draw (a bank's clear-skip term stuck at 1, so
+  that every clear writes all its words as in release 1.4) survives: it
+  changes nothing at the ports, and the bench may not reach inside the
+  design. The macro counts check fails on it (`make lp-counts-bad`), so the
+  skip is tested there, but outside the sign-off's draw; 18 of 20 control
+  mutants are caught against a bar of 14.
+- The downsizing after routing resized 37 logic gates, too few to measure.
+  Its first two forms broke the sign-off (a downsized buffer over its load,
+  delay cells in the reset tree, a macro input over its slew limit, scan
+  shift's reset recovery); it now leaves buffers, the reset tree and the
+  macros' input drivers alone as well as the clock, hold and east cells.
+- The flow's own extraction reads +0.068 ns of setup on
+  `u_ctrl.subpackets[31]`, whose incrementer synthesis left as a ripple of
+  single-strength gates behind its new clock gate; the sign-off's reads
+  +0.281 ns worst (the `dec_valid` output). The setup floor is judged on the
+  sign-off's timing.
+- Each gate's place beside its sinks comes from the cloning and the placer;
+  no check measures the distance from a gate to its registers.
+- The lanes' gate saves about 1.75 mW, less than the plan's 2.5 mW, since
+  the lanes run in 61% of the cycles and their history still costs 3.9 uW a
+  flop. Words taken, available cycles, the clear record and the lanes'
+  `pending` flags stay free-running.
+- The workload estimate reads almost no clock power before the tree, so the
+  start figure is taken at the tree; its global-route wires read about
+  0.9 mW high. It counts no glitches, as the sign-off does not.
+- The breakdown counts 1,367 cells that serve several units (the clock
+  trunk and buses between units) at the top level.
 
 RTL freeze: the RTL is frozen at the commit that first carries this line,
 and locked at release 1.0. Release 1.1's RTL change is a patch in
