@@ -535,8 +535,9 @@ Release 1.5, open and weak:
   the release's checks, has not finished in this session (run 27), so the
   figures above are the development layout's (run 26) and no sign-off row
   of `harq_combiner_lp` is in `runs/signoff.csv`. The recipe of three
-  sign-off runs of four jobs side by side was set from two measured peaks
-  (12.3 and 11.4 GB) and has not yet run through.
+  sign-off runs of four jobs side by side was set from measured peaks (12.3
+  GB for release 1.0 and 11.4 GB for release 1.4 at 8.70 ns with four jobs,
+  14.0 and 14.7 GB for release 1.5 with eight) and has not yet run through.
 - The sign-off command's macro power is low for this release (the note
   above, and a `tool:` row in `signoff/pending` under a key of the
   project's own). `make lp-power-check` stands in: 60.8 mW against the goal
@@ -619,7 +620,10 @@ the first with the spare placement in `make test`, beside run 21's flow),
 bef914f, alone on the machine); with release 1.4's checks, 14.4 minutes
 (commit 3cf145a, beside run 24's flows, and commit 421f89f, alone), after the bench builds of the
 release 1.1 and 1.4 failure checks were made unoptimized (their optimized
-compile of the kit's SRAM model took ten minutes each). `signoff` is a tool that the
+compile of the kit's SRAM model took ten minutes each). With release 1.5's
+function checks, port trace and placement, a dry run on commit 5d90327 passed
+in 34.5 minutes beside run 27's flows and a view build, which shared the
+machine's 15 cores; no dry run has timed it alone. `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
 OpenROAD, Verilator, Icarus Verilog and KLayout.
 
