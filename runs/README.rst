@@ -247,12 +247,21 @@ it come from extracted parasitics.
    * - 26
      - cb17c5b to 5d90327 (development)
      - sign-off without the record
-     - 0.200 (``lp_try1``), see the record
+     - 0.281 (``lp_try3``)
      - 0
-     - 0.042
+     - 0.041
      - 0
      - 0
      - 629,368
+   * - 27
+     - 5d90327, releases 1.0 to 1.5
+     - flows of 1.2 to 1.4 (unfinished)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -291,4 +300,5 @@ release 1.4 at 8.70 ns and release 1.1, with the macro port counts, the
 start figure of a new 8.70 ns layout without the RTL changes, and the clock
 tree trials.  Run 26 is release 1.5's development layout: gate cloning and
 balancing, the power recovery after routing in three forms, and three
-sign-off runs of copies of its final database.
+sign-off runs of copies of its final database.  Run 27 is the first release run of all six releases
+from a clean checkout; it did not finish its flows in the session.
