@@ -639,7 +639,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | the six releases from a clean checkout, the full `signoff run` with `--record` on each of the eight configurations (three at a time, four jobs each, with each run's peak memory in `build/signoff_NAME.peak`), `make checks`, `make eco-checks`, `make grade-checks`, `make spares-checks`, `make spares-checks-115m`, `make dec-held-checks` (with the changed-mask list), `make dec-held-checks-115m` and `make lp-checks` |
-| `make release` | the six releases' flows and views (`make views`, `eco-views`, `grade-views`, `spares-views`, `spares-list`, `dec-held-views`, `dec-held-list`, `lp-views`, `lp-list`), then for each configuration `signoff run --record` followed by `signoff run --release`, three configurations at a time, the project's checks on every database, and release 1.5's power breakdown, power check and macro counts check |
+| `make release` | the six releases' flows and views (`make views`, `eco-views`, `grade-views`, `spares-views`, `spares-list`, `dec-held-views`, `dec-held-list`, `lp-views`, `lp-list`), then for each configuration `signoff run --record` followed by `signoff run --release`, three configurations at a time, the project's checks on every database, and release 1.5's power breakdown, power check and macro counts check (run 27 used `make -j3 release THREADS=8`, where three flows held every job slot; four jobs give release 1.0's stages one of their own) |
 | `make lp-src`, `make lp-bench` | release 1.5's patched copy in `build/low_power/src`, and the locked bench's 12 runs on it at 8.70 ns |
 | `make lp-final`, and `lp-` before any flow target | release 1.5's flow in `build/harq_combiner_lp` |
 | `make lp-views`, `make lp-list`, `make lp-breakdown`, `make lp-clocking-table FLOW_RUN='run NN'` | release 1.5's hand-off views, spare list, power breakdown from its sign-off run, and schedule table in `doc/clocking.rst` |
