@@ -17,12 +17,16 @@ the releases that had finished came out byte-identical to run 24's:
 ============ ====================================================
 release      final DEF against run 24
 ============ ====================================================
+1.0          identical
 1.2          identical
 1.3          identical
 1.4          identical
-1.0, 1.1     not finished (see below)
-1.5          not finished
+1.1          not finished (see below)
 ============ ====================================================
+
+Release 1.5's final DEF is byte-identical to run 26's development
+database, so run 26's sign-off figures are those of the layout that a clean
+checkout of 5d90327 builds.
 
 With three jobs, make ran the grade's, the spares' and release 1.5's flows
 as makes of their own, each holding its job slot from synthesis to GDS,
@@ -30,8 +34,10 @@ while release 1.0's stages were targets of the top make.  After its clock
 tree at 02:52, release 1.0 waited for a free slot until the grade had
 finished, and its global route took until 04:04, so release 1.0, the ECO of
 release 1.1 after it and the whole sign-off phase could not finish in the
-session.  A release run needs release 1.0's flow started first and given a
-slot of its own, or four jobs.
+session.  Release 1.0's final database was written at 04:47, and the ECO of
+release 1.1, the views and the sign-off phase had not finished when the
+session ended.  A release run needs release 1.0's flow started first and
+given a slot of its own, or four jobs.
 
 Sign-off recipe
 ---------------
@@ -49,5 +55,4 @@ Not checked
 
 No sign-off run of run 27 started, so release 1.5 has no run with
 ``--record`` or ``--release`` from a clean checkout, and ``runs/signoff.csv``
-has no row for it.  Whether release 1.5's clean layout equals run 26's
-development layout was not seen.
+has no row for it.  Release 1.1's ECO had not finished.

@@ -255,7 +255,7 @@ it come from extracted parasitics.
      - 629,368
    * - 27
      - 5d90327, releases 1.0 to 1.5
-     - flows of 1.2 to 1.4 (unfinished)
+     - flows of 1.0 and 1.2 to 1.5 (unfinished)
      - 
      - 
      - 

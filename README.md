@@ -14,7 +14,7 @@ power recovered.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327), but its release run from a clean checkout is open.** Release 1.5's flow changed shared stage scripts (place, tree, ECO, spare clusters) only behind settings that the other releases do not set; in run 27, a clean checkout of 5d90327 that did not finish in the session, the final DEF of releases 1.2, 1.3 and 1.4 came out byte-identical to run 24's, while releases 1.0, 1.1 and 1.5 had not finished.
+**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327), but its release run from a clean checkout is open.** Release 1.5's flow changed shared stage scripts (place, tree, ECO, spare clusters) only behind settings that the other releases do not set; in run 27, a clean checkout of 5d90327 that did not finish in the session, the final DEF of releases 1.0, 1.2, 1.3 and 1.4 came out byte-identical to run 24's, and release 1.5's to run 26's development database; release 1.1's ECO and every sign-off run had not finished.
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
