@@ -2,8 +2,8 @@ Release 1.5: first release run
 ==============================
 
 Run 27 is ``make -j3 release THREADS=8`` in a clean checkout of commit
-5d90327, started at 02:44 and still in its flows when this session ended,
-so it signed off nothing.  It is recorded for what its flows showed and for
+5d90327, started at 02:44.  Its flows and views finished, and its sign-off
+phase was stopped with the session, so it signed off nothing.  It is recorded for what its flows showed and for
 the trial of the sign-off recipe beside it.
 
 Flows
@@ -21,7 +21,7 @@ release      final DEF against run 24
 1.2          identical
 1.3          identical
 1.4          identical
-1.1          not finished (see below)
+1.1          identical
 ============ ====================================================
 
 Release 1.5's final DEF is byte-identical to run 26's development
@@ -34,9 +34,9 @@ while release 1.0's stages were targets of the top make.  After its clock
 tree at 02:52, release 1.0 waited for a free slot until the grade had
 finished, and its global route took until 04:04, so release 1.0, the ECO of
 release 1.1 after it and the whole sign-off phase could not finish in the
-session.  Release 1.0's final database was written at 04:47, and the ECO of
-release 1.1, the views and the sign-off phase had not finished when the
-session ended.  A release run needs release 1.0's flow started first and
+session.  Release 1.0's final database was written at 04:47 and release 1.1's ECO
+after it, so the sign-off phase began only at about 05:05 and was stopped
+with the session.  A release run needs release 1.0's flow started first and
 given a slot of its own, or four jobs.
 
 Sign-off recipe
@@ -55,4 +55,4 @@ Not checked
 
 No sign-off run of run 27 started, so release 1.5 has no run with
 ``--record`` or ``--release`` from a clean checkout, and ``runs/signoff.csv``
-has no row for it.  Release 1.1's ECO had not finished.
+has no row for it.  

@@ -255,7 +255,7 @@ it come from extracted parasitics.
      - 629,368
    * - 27
      - 5d90327, releases 1.0 to 1.5
-     - flows of 1.0 and 1.2 to 1.5 (unfinished)
+     - flows and views of 1.0 to 1.5; sign-off stopped
      - 
      - 
      - 
@@ -301,4 +301,4 @@ start figure of a new 8.70 ns layout without the RTL changes, and the clock
 tree trials.  Run 26 is release 1.5's development layout: gate cloning and
 balancing, the power recovery after routing in three forms, and three
 sign-off runs of copies of its final database.  Run 27 is the first release run of all six releases
-from a clean checkout; it did not finish its flows in the session.
+from a clean checkout; its sign-off phase was stopped with the session.

@@ -14,7 +14,7 @@ power recovered.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327), but its release run from a clean checkout is open.** Release 1.5's flow changed shared stage scripts (place, tree, ECO, spare clusters) only behind settings that the other releases do not set; in run 27, a clean checkout of 5d90327 that did not finish in the session, the final DEF of releases 1.0, 1.2, 1.3 and 1.4 came out byte-identical to run 24's, and release 1.5's to run 26's development database; release 1.1's ECO and every sign-off run had not finished.
+**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327), but its release run from a clean checkout is open.** Release 1.5's flow changed shared stage scripts (place, tree, ECO, spare clusters) only behind settings that the other releases do not set; in run 27, a clean checkout of 5d90327 that did not finish in the session, the final DEF of releases 1.0 to 1.4 came out byte-identical to run 24's, and release 1.5's to run 26's development database, but the sign-off phase began only at the session's end and was stopped.
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
@@ -537,8 +537,9 @@ Release 1.5, open and weak:
   layout's (run 26) and no sign-off row of `harq_combiner_lp` is in
   `runs/signoff.csv`. With `make -j3`, the three other flows held every job
   slot from release 1.0's clock tree until the grade finished, which
-  delayed release 1.0, the ECO of release 1.1 and the sign-off phase past
-  the session. The recipe of three
+  delayed release 1.0, the ECO of release 1.1 and the sign-off phase to the
+  session's end; the flows of all six releases finished, with release 1.0
+  to 1.4's final DEF as run 24's. The recipe of three
   sign-off runs of four jobs side by side was set from measured peaks (12.3
   GB for release 1.0 and 11.4 GB for release 1.4 at 8.70 ns with four jobs,
   14.0 and 14.7 GB for release 1.5 with eight). Three runs of four jobs
