@@ -453,8 +453,10 @@ clock.  Every reset must be asserted at power-up.
      - 139.2 ns
      - ``desc_ready`` and ``dec_valid`` fall at once and ``dmd_ready`` within
        three ``clk_dmd`` cycles.  After release a clear sweep of 512
-       ``clk_core`` cycles keeps ``desc_ready`` low, and AXI accesses to the
-       ``clk_core`` registers complete with SLVERR until it ends.
+       ``clk_core`` cycles keeps ``desc_ready`` low.  AXI accesses to the
+       ``clk_core`` registers complete with SLVERR until the window given in
+       the interface specification (Registers) ends, and ``STATUS`` bit 0
+       then shows the rest of the sweep.
    * - ``rst_cfg_n``
      - 139.2 ns
      - the AXI slave takes no transfer until release, and the response of an

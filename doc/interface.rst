@@ -285,7 +285,8 @@ A descriptor is legal when every one of these holds: 2 <= m <= 9;
 16 <= N <= 2048 and N is a multiple of 2^(m+2), so that J = N / 2^m is a
 multiple of 4; L is a non-zero multiple of 4; s < N and s is a multiple of 4;
 ``readout`` is not 3; ``sector`` is not 3; bit 63 is 0.  An illegal
-descriptor is taken, discarded, and sets ``ERROR.desc_illegal``.  Its
+descriptor is taken and discarded without waiting for the descriptors queued
+ahead of it, and ``ERROR.desc_illegal`` is set when it is taken.  Its
 subpacket is then dropped by the sequence rule below.
 
 Pairing
@@ -317,13 +318,13 @@ Sequence numbers therefore re-align descriptors and subpackets after any
 reset of one domain.  The demodulator and the MAC must keep within 127
 subpackets of each other.
 
-A word without a start flag where a subpacket should begin is dropped, with
-``ERROR.sop_missing``, and so is every following word up to the next start
-flag.  A start flag that arrives before the paired subpacket has delivered its
-L values ends that subpacket early with ``ERROR.subpacket_short``.  The values
-already combined stay, the long-code end state is not stored back, and the
-readout that the descriptor requested is still made.  The word with the new
-start flag begins the next pairing.
+A word without a start flag where a subpacket should begin is dropped at once,
+whether or not a descriptor waits, with ``ERROR.sop_missing``, and so is every
+following word up to the next start flag.  A start flag that arrives before
+the paired subpacket has delivered its L values ends that subpacket early with
+``ERROR.subpacket_short``.  The values already combined stay, the long-code
+end state is not stored back, and the readout that the descriptor requested is
+still made.  The word with the new start flag begins the next pairing.
 
 Combining
 ---------
@@ -388,19 +389,25 @@ N/4 - 1 alone.  With ``readout`` = 2 every sum of the process is then set to
 
 From the cycle in which the last value of a subpacket is taken on the
 demodulator port to the transfer of ``dec_last`` of its readout, at most
-191,000 ``clk_core`` cycles pass while the decoder holds ``dec_ready`` at 1
-and no reset occurs (one slot).  The design's own figure is given in the
-plan.
+191,000 ``clk_core`` cycles pass (one slot) while the decoder holds
+``dec_ready`` at 1 and no reset occurs, provided that the readouts still to be
+made for the descriptors ahead of its own total at most 100,000 words when
+that value is taken.  The design plan derives this limit (Budgets).
 
 Throughput
 ----------
 
-The combiner adds four values per ``clk_core`` cycle while it holds an open
-descriptor and the FIFO holds a word of its subpacket.  A clear for a
-``new_packet`` descriptor is made in the background during earlier combines
-and costs no combine cycles when the queue holds the descriptor ahead of time.
-The counters ``VALUES`` and ``AVAIL_CYCLES`` give the measured rate as
-``VALUES / (4 x AVAIL_CYCLES)`` values per lane per cycle.
+The combiner adds LANES values per ``clk_core`` cycle (LANES is the low byte
+of ``ID``, 4 or 2) while it holds an open descriptor and the FIFO holds a word
+of its subpacket, so a word takes one cycle with LANES = 4 and two with
+LANES = 2.  A clear for a ``new_packet`` descriptor is made in the background
+during earlier combines and costs no combine cycles when the queue holds the
+descriptor ahead of time.  The counters ``VALUES`` and ``AVAIL_CYCLES`` give
+the measured rate as ``VALUES / (LANES x AVAIL_CYCLES)`` values per lane per
+cycle.  With LANES = 2 the second cycle of a subpacket's last word is counted
+only when the next subpacket's start word and its descriptor already wait, so
+a subpacket of n words on its own counts 2n - 1 cycles (16 values in 7 cycles
+for n = 4).
 
 Requests on one resource
 ------------------------
@@ -429,19 +436,26 @@ Requests on one resource
    * - store-back against a register write of the same state
      - the register write wins
    * - AXI write against AXI read
-     - served one at a time; when both are pending in one cycle the write goes
-       first
+     - served one at a time.  A read whose address is taken in the same cycle
+       as, or after, the later of a write's address and data is served after
+       that write.
 
 Registers
 ---------
 
 Addresses are byte addresses of 32-bit registers.  Byte strobes are honoured
 on writes.  An access to an address not listed, or not a multiple of 4, gets
-SLVERR; a read returns 0
-and a write changes nothing.  Every register but ``ID`` lives in the
-``clk_core`` domain: while the ``clk_core`` logic is in reset, or within
-eight ``clk_cfg`` cycles after that reset ends, an access to it completes
-with SLVERR.  Read-only registers ignore writes with OKAY.
+SLVERR, and such a write changes nothing.  A read answered with SLVERR
+returns 0.  Read-only registers ignore writes with OKAY.
+
+Every register but ``ID`` lives in the ``clk_core`` domain.  An access to one
+of them whose address is taken while the ``clk_core`` logic is in reset, or
+within six ``clk_cfg`` cycles after ``rst_core_n`` is released, completes
+with SLVERR.  One whose address is taken eight or more cycles after the
+release is served, and in between either may happen.  For a write the later
+of its address and data transfers counts.  An access taken before the
+response of the access ahead of it has been transferred counts from that
+transfer.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +474,9 @@ with SLVERR.  Read-only registers ignore writes with OKAY.
      - ``STATUS``
      - RO
      - 0x0001_0001
-     - bit 0 clear sweep running, bit 16 descriptor queue empty, bits 15:8
-       process busy (bit 8+p for process p)
+     - bit 0 clear sweep running, bit 16 descriptor queue empty (a descriptor
+       counts from its transfer until its subpacket ends or it is discarded),
+       bits 15:8 process busy (bit 8+p for process p)
    * - 0x008
      - ``ERROR``
      - RW1C
@@ -479,7 +494,7 @@ with SLVERR.  Read-only registers ignore writes with OKAY.
      - ``SUBPACKETS``
      - RO
      - 0
-     - subpackets combined, wrapping
+     - subpackets that delivered all L values, wrapping
    * - 0x014
      - ``PACKETS``
      - RO
@@ -506,7 +521,7 @@ with SLVERR.  Read-only registers ignore writes with OKAY.
      - ``MASK_HI[u]``
      - RW
      - 0
-     - MASK[u] bits 41:32 in bits 9:0
+     - MASK[u] bits 41:32 in bits 9:0.  Bits 31:10 read 0 and ignore writes.
    * - 0x108 + 16u
      - ``STATE_LO[u]``
      - RW
@@ -516,10 +531,11 @@ with SLVERR.  Read-only registers ignore writes with OKAY.
      - ``STATE_HI[u]``
      - RW
      - 0
-     - STATE[u] bits 41:32 in bits 9:0
+     - STATE[u] bits 41:32 in bits 9:0.  Bits 31:10 read 0 and ignore writes.
 
-An error event is one setting of one of ``ERROR`` bits 0 to 5.  The counters
-are cleared by ``rst_core_n`` alone.
+An error event is one setting of one of ``ERROR`` bits 0 to 5.  Every event
+counts, whether or not its bit is already 1.  The counters are cleared by
+``rst_core_n`` alone.
 
 Release 1.4 adds ``ERROR`` bit 6, ``dec_held``, a status bit and not an error
 event.  It is set at the ``clk_core`` edge after a cycle in which the
@@ -549,8 +565,9 @@ shared signal change except on its own clock.
      - outcome
    * - ``rst_dmd_n`` alone
      - ``dmd_ready`` falls at once.  The FIFO is emptied; words not yet
-       combined are lost.  A subpacket being combined ends with
-       ``ERROR.subpacket_cut``; its combined values stay, and its readout, if
+       combined are lost.  A subpacket whose start word has been taken and
+       whose last word has not ends with ``ERROR.subpacket_cut``.  The values
+       of the words already taken are added and stay, and its readout, if
        requested, is still made.  Words are then dropped up to the next start
        flag without an error bit, and pairing re-aligns by sequence number.  Descriptors, sums,
        long-code settings and readouts are kept.
@@ -561,16 +578,24 @@ shared signal change except on its own clock.
        are dropped with ``ERROR.sop_missing``.  The FIFO,
        descriptor queue, process states, readout, long-code masks and
        states, counters and errors are cleared.  After release a clear sweep
-       sets every sum to 0 in 512 cycles, with ``STATUS`` bit 0 set and
-       ``desc_ready`` low.  AXI accesses to ``clk_core`` registers complete
-       with SLVERR meanwhile.
+       sets every sum to 0 in 512 cycles with ``desc_ready`` low.  AXI
+       accesses to ``clk_core`` registers complete with SLVERR until the
+       window given under Registers ends, and ``STATUS`` bit 0 then shows the
+       rest of the sweep.
    * - ``rst_cfg_n`` alone
      - the AXI slave is cleared and takes no transfer until released.  An
        access that was in flight is either done completely in ``clk_core``
        or not at all; its response is lost.  Nothing else changes.
    * - several together
-     - each has its own outcome; the clear sweep follows the release of
-       ``rst_core_n``
+     - each has its own outcome, and the clear sweep follows the release of
+       ``rst_core_n``.  Words that arrive after the releases without a start
+       flag are dropped with ``ERROR.sop_missing`` when ``rst_dmd_n`` is low
+       at any time from the assertion of ``rst_core_n`` to three ``clk_core``
+       cycles after its release, because the FIFO's ``clk_core`` side then
+       leaves its hold-off after both.  When ``rst_dmd_n`` is asserted six or
+       more ``clk_core`` cycles after that release, they are dropped without
+       an error bit, as for ``rst_dmd_n`` alone.  In between either may
+       happen.
 
 ``dmd_ready`` rises only when both FIFO sides are out of reset.  No port
 takes a transfer while the logic behind it is in reset.  After release, a

@@ -296,10 +296,26 @@ Budgets
        so a clear needs about 128 cycles against 512 for a combine of
        L = 2048
    * - hand-off
-     - a subpacket's last value waits for the FIFO words ahead of it (at most
-       512 cycles), the pipeline, the readouts queued ahead of its own (512
-       words each at most) and its own readout; with one readout ahead this is
-       about 1,600 cycles, against the limit of one slot (191,000 cycles)
+     - The FIFO words ahead of a subpacket's last value wait behind busy
+       processes for every readout queued ahead of them, so the hand-off is
+       set by the R words of readouts still to be made for the descriptors
+       ahead, sent at one word a cycle.  Besides R it takes the subpacket's
+       own readout (512 words and about 33 cycles of pipeline, 545 cycles)
+       and, at LANES = 2, up to 150 cycles for each of at most 524
+       subpackets, the 516 one-word subpackets that the FIFO holds and up to
+       8 that have left it with their processes busy.  These 150 cycles are
+       2 combine cycles, about 12 cycles of pipeline between one readout of a
+       process and the next, and two clears of the process of about 68
+       cycles each (one after a readout that clears, one for
+       ``new_packet``).  Each of at most 127 descriptors that have lost their
+       subpackets (interface specification, Pairing) adds a clear of about
+       70 cycles.  Against one slot, R = 191,000 - 545 - 524 x 150 -
+       127 x 70 = 102,965 words, which the interface specification rounds
+       down to 100,000 (195 readouts of N = 2048).  The 2,965 cycles left
+       cover lane writes that stall a clear and lane reads that delay a
+       readout word, at most 1,032 cycles each at LANES = 2, and the clears
+       for the descriptors queued behind the subpacket's own (three at
+       most).
 
 Release 1.2: the 122.88 MHz grade
 ---------------------------------
