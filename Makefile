@@ -86,7 +86,8 @@ signoff: $(SIGNOFF_FINALS)
 # and the placement reference before hold repair are release 1.0's
 eco-checks:
 	$(MAKE) checks CHECKS_OUT=build/checks/saturation CHECK_ODB=$(ECO_BUILD)/final.odb \
-		CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_SYNTH=$(ECO_BUILD)/synth.v CHECK_SCAN_ODB=$(ECO_BUILD)/final.odb
+		CHECK_GDS=$(ECO_BUILD)/final.gds CHECK_SYNTH=$(ECO_BUILD)/synth.v CHECK_SCAN_ODB=$(ECO_BUILD)/final.odb \
+		CHECK_SIGNOFF_DIR=build/signoff/saturation
 
 # each configuration's run with the record and then its run with the release
 # bars, which compare the figures with that record; the command will not

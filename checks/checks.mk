@@ -30,11 +30,13 @@ CHECK_CORE_MEAN_NS ?= 2.2
 CHECK_INSERTION_ARGS ?=
 CHECK_OFFSET_NS := 0.150
 CHECK_HOLD_SHARE := 0.08
+# the edge alignment of clk_cfg and clk_core given to the chip
+CHECK_ALIGNMENT_NS ?= 0.12
 
 # a release with spare cells adds their check
 CHECK_EXTRA ?=
 CHECKS := clock_skew insertion offsets hold_area utilization tm2_spacing scan_shift \
-	reset_x_synth reset_x_final clock_slew $(CHECK_EXTRA)
+	reset_x_synth reset_x_final clock_slew clock_alignment $(CHECK_EXTRA)
 CHECKS_OPENROAD := timeout $(CHECK_TIMEOUT) openroad -no_init -exit
 # the flow's rules are left out of every inner make, so that a check never
 # rebuilds the database that it reads
@@ -46,7 +48,7 @@ CHECKS_MODELS := $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECKS_CELL
 	$(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECKS_ARRIVALS := $(foreach corner,slow fast,$(CHECKS_OUT)/arrivals/$(subst /,-,$(basename $(CHECK_ODB)))_$(corner).tsv)
 
-.PHONY: checks reset_x spares setup_floor $(CHECKS)
+.PHONY: checks reset_x spares setup_floor clock-alignment-bad $(CHECKS)
 
 checks:
 	@failed=; for check in $(CHECKS); do $(CHECKS_MAKE) $$check || failed="$$failed $$check"; done; \
@@ -163,6 +165,30 @@ CHECK_SIGNOFF_REPORT ?=
 setup_floor:
 	$(call check_run,setup_floor,setup_floor,python3 -B checks/setup_floor.py --report $(CHECK_SIGNOFF_REPORT) \
 		--floor $(CHECK_SETUP_FLOOR_NS))
+
+# the edge alignment of clk_cfg and clk_core that the chip is given, held
+# against the margins of the paths between them on the sign-off command's
+# parasitics of the same database, from its run in CHECK_SIGNOFF_DIR
+CHECK_SIGNOFF_DIR ?= build/signoff/full
+clock_alignment:
+	$(call check_run,clock_alignment,clock_alignment,$(CHECKS_ODB_READABLE) && mkdir -p $(CHECKS_OUT)/alignment \
+		&& for corner in slow fast; do \
+			FLOW_FUNC_SDC=$(CHECK_FUNC_SDC) CHECK_CORNER=$$corner CHECK_ODB=$(CHECK_ODB) \
+			CHECK_SIGNOFF_DIR=$(CHECK_SIGNOFF_DIR) CHECK_MARGINS=$(CHECKS_OUT)/alignment/$$corner.tsv \
+			$(CHECKS_OPENROAD) checks/clock_alignment.tcl > $(CHECKS_OUT)/alignment/$$corner.log 2>&1 \
+			|| { grep -m 1 '^Error' $(CHECKS_OUT)/alignment/$$corner.log; exit 1; }; \
+		done \
+		&& python3 -B checks/clock_alignment.py --stated $(CHECK_ALIGNMENT_NS) \
+		$(CHECKS_OUT)/alignment/slow.tsv $(CHECKS_OUT)/alignment/fast.tsv)
+
+# the alignment check with a tolerance stated above the database's margin,
+# and with no sign-off parasitics, each of which must fail it
+clock-alignment-bad:
+	@if $(CHECKS_MAKE) clock_alignment CHECKS_OUT=$(CHECK_BAD)/alignment_stated CHECK_ALIGNMENT_NS=5.0; then \
+		echo "the alignment check passed a stated tolerance of 5.0 ns"; exit 1; fi
+	@if $(CHECKS_MAKE) clock_alignment CHECKS_OUT=$(CHECK_BAD)/alignment_parasitics CHECK_SIGNOFF_DIR=$(CHECK_BAD)/none; then \
+		echo "the alignment check passed without sign-off parasitics"; exit 1; fi
+	@echo "the alignment check failed both bad inputs"
 
 # the clock slew is measured only where an SDC limits it
 clock_slew:

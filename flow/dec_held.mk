@@ -122,13 +122,14 @@ DEC_HELD_CHECKS := CHECK_ODB=$(DEC_HELD_BUILD)/final.odb CHECK_GDS=$(DEC_HELD_BU
 dec-held-checks:
 	$(MAKE) checks CHECKS_OUT=build/checks/dec_held $(DEC_HELD_CHECKS) \
 		CHECK_SDC="sdc/func_$(GRADE).sdc sdc/shift_$(GRADE).sdc" CHECK_FUNC_SDC=sdc/func_$(GRADE).sdc \
-		CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_EXTRA=spares
+		CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_EXTRA=spares \
+		CHECK_SIGNOFF_DIR=build/signoff/dec_held
 	$(MAKE) dec-held-masks
 
 dec-held-checks-115m:
-	@failed=; for check in clock_skew insertion offsets; do \
+	@failed=; for check in clock_skew insertion offsets clock_alignment; do \
 		$(MAKE) --no-print-directory -f checks/checks.mk $$check CHECKS_OUT=build/checks/dec_held_115m \
-			CHECK_ODB=$(DEC_HELD_BUILD)/final.odb CHECK_FUNC_SDC=sdc/func.sdc \
+			CHECK_ODB=$(DEC_HELD_BUILD)/final.odb CHECK_FUNC_SDC=sdc/func.sdc CHECK_SIGNOFF_DIR=build/signoff/dec_held_115m \
 			CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS="$(DEC_HELD_SETTINGS)" \
 			|| failed="$$failed $$check"; \
 	done; if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi

@@ -3,7 +3,12 @@ source flow/util.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $build/9_eco.odb
+# the release's flow fills after the scan enable repair, an ECO after its own stage
+set input 9_eco
+if {[info exists ::env(FLOW_FINAL_INPUT)]} {
+    set input $::env(FLOW_FINAL_INPUT)
+}
+read_db $build/$input.odb
 set block [ord::get_db_block]
 
 # a net named like an instance loses its parasitics in SPEF, whose node

@@ -71,7 +71,10 @@ $(eval $(call flow_hashed,groute,$(FLOW_BUILD)/6_cts.odb flow/groute.tcl $(FLOW_
 $(eval $(call flow_hashed,route,$(FLOW_BUILD)/7_groute.odb flow/route.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,extract_route,$(FLOW_BUILD)/8_route.odb flow/extract.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,eco,$(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
-$(eval $(call flow_hashed,final,$(FLOW_BUILD)/9_eco.odb flow/final.tcl $(FLOW_COMMON)))
+$(eval $(call flow_hashed,extract_eco,$(FLOW_BUILD)/9_eco.odb flow/extract.tcl $(FLOW_COMMON)))
+$(eval $(call flow_hashed,scan_enable,$(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco_slow.spef flow/scan_enable.tcl \
+	$(FLOW_SHIFT_SDC) $(FLOW_COMMON)))
+$(eval $(call flow_hashed,final,$(FLOW_BUILD)/9_scan.odb flow/final.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,gds,$(FLOW_BUILD)/final.def flow/gds.py $(FLOW_LEFS) $(FLOW_GDS)))
 $(eval $(call flow_hashed,extract_final,$(FLOW_BUILD)/final.odb flow/extract.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,report,$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final_slow.spef flow/report.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
@@ -123,8 +126,14 @@ $(FLOW_BUILD)/8_route_slow.spef $(FLOW_BUILD)/8_route_fast.spef &: $(FLOW_HASHES
 $(FLOW_BUILD)/9_eco.odb: $(FLOW_HASHES)/eco.sha
 	$(call flow_stage,eco)
 
+$(FLOW_BUILD)/9_eco_slow.spef $(FLOW_BUILD)/9_eco_fast.spef &: $(FLOW_HASHES)/extract_eco.sha
+	export FLOW_STAGE=9_eco; $(call flow_stage,extract,9_eco_extract)
+
+$(FLOW_BUILD)/9_scan.odb: $(FLOW_HASHES)/scan_enable.sha
+	$(call flow_stage,scan_enable)
+
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_HASHES)/final.sha
-	$(call flow_stage,final)
+	export FLOW_FINAL_INPUT=9_scan; $(call flow_stage,final)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_HASHES)/gds.sha
 	klayout -zz -r flow/gds.py -rd top=$(FLOW_TOP) -rd def_file=$(FLOW_BUILD)/final.def \

@@ -63,7 +63,7 @@ grade-checks:
 		CHECK_SCAN_ODB=$(GRADE_BUILD)/final.odb CHECK_FLOOR_BUILD=$(GRADE_BUILD) \
 		CHECK_SDC="sdc/func_$(GRADE).sdc sdc/shift_$(GRADE).sdc" CHECK_FUNC_SDC=sdc/func_$(GRADE).sdc \
 		CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS=flow/grade_$(GRADE).tcl \
-		CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS)
+		CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_SIGNOFF_DIR=build/signoff/grade
 
 # the grade's function checks against its locked bench at its periods
 test-function-grade: eco-src

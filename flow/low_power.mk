@@ -61,7 +61,7 @@ LP_CHECKS := CHECK_ODB=$(LP_BUILD)/final.odb CHECK_GDS=$(LP_BUILD)/final.gds CHE
 	CHECK_GRADE_SETTINGS="$(LP_SETTINGS)" CHECK_CORE_MEAN_NS=$(LP_CORE_MEAN_NS) \
 	CHECK_INSERTION_ARGS='--mean-limit $(LP_CORE_MEAN_NS) --row-limit "east output registers=$(LP_EAST_LATEST_NS)"' \
 	CHECK_SPARE_ODBS="$(LP_BUILD)/4_place.odb $(LP_BUILD)/final.odb" CHECK_RESET_ARGS=+read_error \
-	CHECK_SIGNOFF_REPORT=build/signoff/lp/report.json
+	CHECK_SIGNOFF_REPORT=build/signoff/lp/report.json CHECK_SIGNOFF_DIR=build/signoff/lp
 lp-checks:
 	$(MAKE) checks CHECKS_OUT=build/checks/lp $(LP_CHECKS) CHECK_EXTRA="spares setup_floor"
 

@@ -51,14 +51,14 @@ spares-checks:
 		CHECK_SDC="sdc/func_$(GRADE).sdc sdc/shift_$(GRADE).sdc" CHECK_FUNC_SDC=sdc/func_$(GRADE).sdc \
 		CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS="$(SPARES_SETTINGS)" \
 		CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_SPARE_ODBS="$(SPARES_BUILD)/4_place.odb $(SPARES_BUILD)/final.odb" \
-		CHECK_EXTRA=spares
+		CHECK_SIGNOFF_DIR=build/signoff/spares CHECK_EXTRA=spares
 
 # the clock checks with release 1.0's constraints and planned clk_core mean,
 # for the 115 MHz configuration
 spares-checks-115m:
-	@failed=; for check in clock_skew insertion offsets; do \
+	@failed=; for check in clock_skew insertion offsets clock_alignment; do \
 		$(MAKE) --no-print-directory -f checks/checks.mk $$check CHECKS_OUT=build/checks/spares_115m \
-			CHECK_ODB=$(SPARES_BUILD)/final.odb CHECK_FUNC_SDC=sdc/func.sdc \
+			CHECK_ODB=$(SPARES_BUILD)/final.odb CHECK_FUNC_SDC=sdc/func.sdc CHECK_SIGNOFF_DIR=build/signoff/spares_115m \
 			CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS="$(SPARES_SETTINGS)" \
 			|| failed="$$failed $$check"; \
 	done; if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi

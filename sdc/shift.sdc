@@ -13,8 +13,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# scan shift, with every clock gate open and every reset synchronizer bypassed
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# test mode, with every reset synchronizer bypassed
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is left free, so that its tree is timed from the port to each SCE
+# pin, and the scan and functional inputs of the flops are both timed at 40 ns
 
 # outside drivers and loads of 10 fF
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
