@@ -57,6 +57,12 @@ command line:
    * - ``CHECK_SDC``
      - ``sdc/*.sdc``
      - clock_slew
+   * - ``CHECK_SIGNOFF_DIR``
+     - ``build/signoff/full``
+     - clock_alignment
+   * - ``CHECK_ALIGNMENT_NS``
+     - 0.12
+     - clock_alignment
 
 Checks
 ------
@@ -103,6 +109,10 @@ The limits are the specification's.  They are set once, at the top of
    * - clock_slew
      - none while no SDC limits the clock slew
      - whether an SDC sets ``set_max_transition -clock_path``
+   * - clock_alignment
+     - the tolerance stated in the integration notes (Clocks), 0.12 ns
+     - least setup and hold slack of the paths between ``clk_cfg`` and
+       ``clk_core``, in each direction, at each corner
 
 Clock arrivals
 --------------
@@ -165,6 +175,24 @@ that are either named ``holdN``, as ``repair_timing -hold`` names its
 buffers, or are delay cells (``sg13g2_dlygate*``), as a hold fix placed by
 hand would be.  The standard-cell area is that of all cells other than
 macros, fillers and decaps.
+
+Clock alignment
+---------------
+
+The integration notes give the chip a tolerance for the arrival of
+``clk_cfg``'s edges against ``clk_core``'s at the pins.  A ``clk_cfg`` edge
+that arrives late by d takes d from the setup slack of the paths from
+``clk_cfg`` to ``clk_core`` and from the hold slack of those from
+``clk_core`` to ``clk_cfg``, and an early one from the other two.
+``checks/clock_alignment.tcl`` reads the database with the functional
+constraints and the parasitics that the sign-off command extracted from it,
+one corner in a session, and writes the worst setup and hold path of each
+direction with its count of endpoints.  ``checks/clock_alignment.py`` takes
+the least of the four over both corners as the tolerance and fails when it
+is below ``CHECK_ALIGNMENT_NS``.  Each release's make file names the folder
+of its own sign-off run.  The check stops if that folder holds no
+parasitics of the corner, if they are older than the database, or if a
+loaded net lacks them.
 
 Scan shift
 ----------
@@ -410,3 +438,8 @@ an instance renamed.
      - release 1.4's RTL with ``s_axi_rresp`` reset to SLVERR (``make
        lp-trace-bad``)
      - every run differs at the first ``clk_cfg`` edge
+   * - clock_alignment
+     - release 1.0's final database with a stated tolerance of 5.0 ns, and
+       with no sign-off parasitics (``make clock-alignment-bad``)
+     - ``tolerance 0.122 ns, stated 5.000 ns``, and ``expected one slow
+       parasitics file``

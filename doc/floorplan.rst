@@ -335,7 +335,8 @@ The first stage then drives nothing but its second stage, and no chain ends
 on a first stage.  Each scan port gets a buffer of its own
 (``sg13g2_buf_2``).  ``scan_en`` is buffered to the kit's fanout limit in the
 same step, because the functional constraints hold it at 0 and placement
-repair leaves a constant net alone.
+repair leaves a constant net alone.  Its drivers are sized on the routed
+wires by the scan enable stage (Stages).
 
 The stitched order is written to ``scan_chains.txt`` in the flow's build
 folder.  A line that starts with ``#`` is a comment, and every other line
@@ -410,6 +411,9 @@ has changed.
      - ``extract.tcl``, ``eco.tcl``
      - ``9_eco.odb``
    * - ``final``
+     - ``extract.tcl``, ``scan_enable.tcl``
+     - ``9_scan.odb``
+   * - ``final``
      - ``final.tcl``, ``gds.py``, ``extract.tcl``, ``report.tcl``,
        ``image.tcl``
      - ``final.odb``, ``final.def``, ``final.v``, ``final.gds``,
@@ -431,7 +435,16 @@ fails, or where a macro's clock arrives more than 0.10 ns earlier than the
 skew schedule plans.  A driver over its capacitance limit gets an
 ``sg13g2_buf_8`` beside it that drives its loads, and an input over its slew
 limit gets one beside that pin.  It then routes the changed nets again, which makes the
-router go over the whole design.  Fill uses plain filler cells.
+router go over the whole design.  These repairs hold ``scan_en`` at 0, as
+the functional constraints do, so they leave its tree alone.  The scan
+enable stage therefore reads the ECO stage's database with its extracted
+parasitics and the shift constraints, in which ``scan_en`` is timed, and
+gives each buffer of the ``scan_en`` tree whose net loads more than 90% of
+its capacitance limit at the slow corner, or whose loads miss their slew
+limit, the smallest buffer that brings it under 90%.  The flow's extraction
+reads within 1% of the sign-off's on these nets.  Only the resized cells
+may move, and their nets are routed again with diodes where the antenna
+check needs them.  Fill uses plain filler cells.
 
 The hand-off views are listed in the README, and the integration notes say
 how each is used.  ``make signoff`` builds the layout

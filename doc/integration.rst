@@ -342,10 +342,59 @@ Clocks
 ``clk_cfg`` must be generated from ``clk_core`` by a divide by two, and each
 of its rising edges must reach the block's pin together with a rising edge of
 ``clk_core``.  The block times the register transfer between the two as
-synchronous, with the uncertainty of the constraints already taken.  In run
-11 the tightest paths of that transfer are hold checks at the fast corner
-with 0.124 ns of slack from ``clk_cfg`` to ``clk_core`` and 0.122 ns the other
-way, so the two edges must arrive within 0.12 ns of each other at the pins.
+synchronous, with the uncertainty of the constraints already taken.  A
+``clk_cfg`` edge that arrives late at the pins takes its delay from the
+setup slack of the paths from ``clk_cfg`` to ``clk_core`` and from the hold
+slack of those back, and an early edge from the other two.  The two edges
+must arrive within each release's tolerance below of each other at the pins.
+Each figure is the least of those four slacks over every path between the two
+clocks at both corners, measured on the release's final layout with the
+sign-off command's parasitics in run 28, and the project's check
+clock_alignment holds each layout to it (implementation checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release, ``clk_core`` period
+     - ``clk_cfg`` early by at most (ns)
+     - ``clk_cfg`` late by at most (ns)
+     - tolerance (ns)
+   * - 1.0, 8.70 ns
+     - 0.124, hold into the long-code masks
+     - 0.122, hold into ``s_axi_rdata``
+     - 0.12
+   * - 1.1, 8.70 ns
+     - 0.124, hold into the long-code masks
+     - 0.122, hold into ``s_axi_rdata``
+     - 0.12
+   * - 1.2, 8.138 ns
+     - 0.090, hold into the long-code masks
+     - 0.150, setup into the long-code read data
+     - 0.09
+   * - 1.3, 8.138 ns
+     - 0.040, hold into the long-code masks
+     - 0.033, setup of a long-code state clock gate's enable
+     - 0.03
+   * - 1.3, 8.70 ns
+     - 0.040, hold into the long-code masks
+     - 0.203, hold into ``s_axi_rdata``
+     - 0.04
+   * - 1.4, 8.138 ns
+     - 0.040, hold into the long-code masks
+     - 0.033, setup of a long-code state clock gate's enable
+     - 0.03
+   * - 1.4, 8.70 ns
+     - 0.040, hold into the long-code masks
+     - 0.203, hold into ``s_axi_rdata``
+     - 0.04
+
+Releases 1.2 to 1.4 tolerate less than release 1.0's 0.12 ns, the figure
+that these notes gave for every release until run 28.  Their tightest paths
+are the register writes into the long-code masks, with 24 endpoints under
+0.12 ns of hold slack at the fast corner in releases 1.3 and 1.4 and 4 in release 1.2,
+and in releases 1.3 and 1.4 at 8.138 ns the enable of a long-code state clock gate,
+0.033 ns inside its setup at the slow corner.  Release 1.5's layout has not
+been measured.
 
 ``clk_dmd`` is asynchronous.  Its only paths into the other domains are Gray
 pointers and reset flags into two-stage synchronizers, so the chip needs no
@@ -412,7 +461,7 @@ unregistered, and the block spends its own insertion out of them.
      - out
      - 5.655 (65%) / 0
      - clock edge at the pin
-   * - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
      - in, out
      - 4.35 (50%) / 0
@@ -427,6 +476,14 @@ unregistered, and the block spends its own insertion out of them.
      - in, out
      - 6.358 (50%) / 0
      - mean insertion
+
+In scan shift every clock runs at 40 ns, and each scan port and
+``scan_en`` has 20.0 ns (50%) / 0 against its chain's clock, counted from
+the mean insertion (``scan_en`` against ``clk_core``).  ``scan_en`` is timed
+in this mode alone, from its pin to the ``SCE`` pin of every scan flop and
+clock gate, and the functional constraints hold it at 0.  ``test_mode`` is
+held at 0 in functional operation and at 1 in scan shift, so it is timed in
+neither mode and must not change while any clock runs.
 
 Every input is timed with an ``sg13g2_buf_4`` driving it and every output
 with a load of 10 fF.  In the standalone constraints the mean references are
@@ -533,13 +590,16 @@ the flops in shift order.  ``test_mode`` at 1 bypasses the reset synchronizers,
 so each reset pin reaches its flops directly.  ``scan_en`` at 1 selects the
 scan data input of every flop and opens every clock gate.
 
-Shift runs at 25 MHz (40 ns) with all three clocks from one source and
-timed together, so the tester drives ``clk_core``, ``clk_cfg`` and
-``clk_dmd`` with the same waveform.  Through shift the tester holds
-``test_mode`` and ``scan_en`` at 1 and the three resets at 1.  In run 11 the
-shift mode has 3.856 ns of setup slack at the slow corner and 0.024 ns of
-hold slack at the fast corner.  Both test ports are held at 0 in functional
-operation.
+Shift and capture run at 25 MHz (40 ns) with all three clocks from one
+source and timed together, so the tester drives ``clk_core``, ``clk_cfg``
+and ``clk_dmd`` with the same waveform.  Through a test the tester holds
+``test_mode`` and the three resets at 1, and it sets ``scan_en`` to 1 for
+shift and to 0 for capture within the budget under Port budgets.  The shift
+constraints time ``scan_en`` to every ``SCE`` pin and both data inputs of
+every flop, so they cover the capture cycle as well.  In run 28 the shift
+mode of release 1.0 has 3.858 ns of setup slack at the slow corner and
+0.024 ns of hold slack at the fast corner.  Both test ports are held at 0 in
+functional operation.
 
 Timing models
 -------------

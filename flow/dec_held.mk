@@ -119,17 +119,22 @@ DEC_HELD_CHECKS := CHECK_ODB=$(DEC_HELD_BUILD)/final.odb CHECK_GDS=$(DEC_HELD_BU
 	CHECK_FLOOR_BUILD=$(SPARES_BUILD) CHECK_GRADE_SETTINGS="$(DEC_HELD_SETTINGS)" \
 	CHECK_SPARE_ODBS="$(SPARES_BUILD)/4_place.odb $(DEC_HELD_BUILD)/final.odb" CHECK_SPARE_MAP=$(DEC_HELD_MAP) \
 	CHECK_SPARE_MAP_ODBS=$(DEC_HELD_BUILD)/final.odb CHECK_RESET_ARGS=+read_error
+# the clk_cfg to clk_core edge alignment that the layout tolerates at each
+# clock (integration notes, Clocks), below release 1.0's 0.12 ns
+DEC_HELD_ALIGNMENT_NS := 0.03
+DEC_HELD_115M_ALIGNMENT_NS := 0.04
 dec-held-checks:
 	$(MAKE) checks CHECKS_OUT=build/checks/dec_held $(DEC_HELD_CHECKS) \
 		CHECK_SDC="sdc/func_$(GRADE).sdc sdc/shift_$(GRADE).sdc" CHECK_FUNC_SDC=sdc/func_$(GRADE).sdc \
 		CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_EXTRA=spares \
-		CHECK_SIGNOFF_DIR=build/signoff/dec_held
+		CHECK_SIGNOFF_DIR=build/signoff/dec_held CHECK_ALIGNMENT_NS=$(DEC_HELD_ALIGNMENT_NS)
 	$(MAKE) dec-held-masks
 
 dec-held-checks-115m:
 	@failed=; for check in clock_skew insertion offsets clock_alignment; do \
 		$(MAKE) --no-print-directory -f checks/checks.mk $$check CHECKS_OUT=build/checks/dec_held_115m \
 			CHECK_ODB=$(DEC_HELD_BUILD)/final.odb CHECK_FUNC_SDC=sdc/func.sdc CHECK_SIGNOFF_DIR=build/signoff/dec_held_115m \
+			CHECK_ALIGNMENT_NS=$(DEC_HELD_115M_ALIGNMENT_NS) \
 			CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS="$(DEC_HELD_SETTINGS)" \
 			|| failed="$$failed $$check"; \
 	done; if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi

@@ -54,6 +54,10 @@ grade-final grade-check-floor: grade-place
 # 1.0's 1.798 ns less the 0.30 ns that the plan's east budget asks for
 GRADE_CORE_MEAN_NS := 1.50
 
+# the clk_cfg to clk_core edge alignment that the grade's layout tolerates
+# (integration notes, Clocks), below release 1.0's 0.12 ns
+GRADE_ALIGNMENT_NS := 0.09
+
 # the project's checks on the grade's database, with the grade's constraints,
 # schedule and settings
 grade-checks:
@@ -63,7 +67,7 @@ grade-checks:
 		CHECK_SCAN_ODB=$(GRADE_BUILD)/final.odb CHECK_FLOOR_BUILD=$(GRADE_BUILD) \
 		CHECK_SDC="sdc/func_$(GRADE).sdc sdc/shift_$(GRADE).sdc" CHECK_FUNC_SDC=sdc/func_$(GRADE).sdc \
 		CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS=flow/grade_$(GRADE).tcl \
-		CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_SIGNOFF_DIR=build/signoff/grade
+		CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_SIGNOFF_DIR=build/signoff/grade CHECK_ALIGNMENT_NS=$(GRADE_ALIGNMENT_NS)
 
 # the grade's function checks against its locked bench at its periods
 test-function-grade: eco-src

@@ -41,6 +41,11 @@ spares-check:
 		CHECK_SPARE_ODBS="$(SPARES_BUILD)/4_place.odb $(wildcard $(SPARES_BUILD)/final.odb)" \
 		CHECK_CHAINS=$(SPARES_BUILD)/scan_chains.txt CHECK_GRADE_SETTINGS="$(SPARES_SETTINGS)"
 
+# the clk_cfg to clk_core edge alignment that the layout tolerates at each
+# clock (integration notes, Clocks), below release 1.0's 0.12 ns
+SPARES_ALIGNMENT_NS := 0.03
+SPARES_115M_ALIGNMENT_NS := 0.04
+
 # the project's checks on the final database with the grade's constraints,
 # schedule and planned insertion, and the spare check
 spares-checks:
@@ -51,7 +56,7 @@ spares-checks:
 		CHECK_SDC="sdc/func_$(GRADE).sdc sdc/shift_$(GRADE).sdc" CHECK_FUNC_SDC=sdc/func_$(GRADE).sdc \
 		CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS="$(SPARES_SETTINGS)" \
 		CHECK_CORE_MEAN_NS=$(GRADE_CORE_MEAN_NS) CHECK_SPARE_ODBS="$(SPARES_BUILD)/4_place.odb $(SPARES_BUILD)/final.odb" \
-		CHECK_SIGNOFF_DIR=build/signoff/spares CHECK_EXTRA=spares
+		CHECK_SIGNOFF_DIR=build/signoff/spares CHECK_ALIGNMENT_NS=$(SPARES_ALIGNMENT_NS) CHECK_EXTRA=spares
 
 # the clock checks with release 1.0's constraints and planned clk_core mean,
 # for the 115 MHz configuration
@@ -59,6 +64,7 @@ spares-checks-115m:
 	@failed=; for check in clock_skew insertion offsets clock_alignment; do \
 		$(MAKE) --no-print-directory -f checks/checks.mk $$check CHECKS_OUT=build/checks/spares_115m \
 			CHECK_ODB=$(SPARES_BUILD)/final.odb CHECK_FUNC_SDC=sdc/func.sdc CHECK_SIGNOFF_DIR=build/signoff/spares_115m \
+			CHECK_ALIGNMENT_NS=$(SPARES_115M_ALIGNMENT_NS) \
 			CHECK_SCHEDULE=flow/skew_schedule_$(GRADE).csv CHECK_GRADE_SETTINGS="$(SPARES_SETTINGS)" \
 			|| failed="$$failed $$check"; \
 	done; if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi
