@@ -262,6 +262,15 @@ it come from extracted parasitics.
      - 
      - 
      - 
+   * - 28
+     - a5a509d, releases 1.0 to 1.4 (build folder)
+     - sign-off, release bars
+     - 0.172 (1.0, 1.1), 0.245 (1.2), 0.178 (1.3), 0.177 (1.4)
+     - 0
+     - 0.024 (1.0, 1.1), 0.020 (1.2), 0.011 (1.3), 0.011 (1.4)
+     - 0
+     - 0
+     - 616,118 (1.0), 616,698 (1.1), 636,753 (1.2), 646,268 (1.3, 1.4)
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -301,4 +310,8 @@ start figure of a new 8.70 ns layout without the RTL changes, and the clock
 tree trials.  Run 26 is release 1.5's development layout: gate cloning and
 balancing, the power recovery after routing in three forms, and three
 sign-off runs of copies of its final database.  Run 27 is the first release run of all six releases
-from a clean checkout; its sign-off phase was stopped with the session.
+from a clean checkout; its sign-off phase was stopped with the session.  Run 28
+timed ``scan_en`` in scan shift, which added the scan enable stage to the
+flow and resized two ``scan_en`` buffers in releases 1.0 and 1.3, and
+measured the ``clk_cfg`` to ``clk_core`` alignment that each release
+tolerates; it ran in the project's build folder.

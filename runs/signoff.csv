@@ -1,20 +1,20 @@
 name,figure,value
 harq_combiner,bench_handoff_cycles,1971
 harq_combiner,bench_lane_rate,1
-harq_combiner,cell_area_um2,616032
+harq_combiner,cell_area_um2,616118
 harq_combiner,core_area_um2,3.44943e+06
 harq_combiner,die_area_um2,3.53206e+06
 harq_combiner,die_aspect,1.4923
 harq_combiner,excepted_endpoints,6942
 harq_combiner,exceptions,10
-harq_combiner,hold_slack_ns,0.024046
+harq_combiner,hold_slack_ns,0.024027
 harq_combiner,max_delays_ns,8.7
 harq_combiner,period_ns,8.7
-harq_combiner,power_mw,71.5616
-harq_combiner,setup_slack_ns,0.171567
+harq_combiner,power_mw,71.5618
+harq_combiner,setup_slack_ns,0.171612
 harq_combiner,synth_cells,28600
-harq_combiner,timed_endpoints,29345
-harq_combiner,wire_length_um,2.96289e+06
+harq_combiner,timed_endpoints,34795
+harq_combiner,wire_length_um,2.9629e+06
 harq_combiner_122m88,bench_handoff_cycles,1933
 harq_combiner_122m88,bench_lane_rate,1
 harq_combiner_122m88,cell_area_um2,636753
@@ -29,85 +29,85 @@ harq_combiner_122m88,period_ns,8.138
 harq_combiner_122m88,power_mw,77.1411
 harq_combiner_122m88,setup_slack_ns,0.245328
 harq_combiner_122m88,synth_cells,28800
-harq_combiner_122m88,timed_endpoints,29330
+harq_combiner_122m88,timed_endpoints,34780
 harq_combiner_122m88,wire_length_um,2.98003e+06
 harq_combiner_dec_held,bench_handoff_cycles,1933
 harq_combiner_dec_held,bench_lane_rate,1
-harq_combiner_dec_held,cell_area_um2,646220
+harq_combiner_dec_held,cell_area_um2,646268
 harq_combiner_dec_held,core_area_um2,3.44943e+06
 harq_combiner_dec_held,die_area_um2,3.53206e+06
 harq_combiner_dec_held,die_aspect,1.4923
 harq_combiner_dec_held,excepted_endpoints,6906
 harq_combiner_dec_held,exceptions,10
-harq_combiner_dec_held,hold_slack_ns,0.011452
+harq_combiner_dec_held,hold_slack_ns,0.011322
 harq_combiner_dec_held,max_delays_ns,8.138
 harq_combiner_dec_held,period_ns,8.138
 harq_combiner_dec_held,power_mw,77.8185
-harq_combiner_dec_held,setup_slack_ns,0.177155
+harq_combiner_dec_held,setup_slack_ns,0.177158
 harq_combiner_dec_held,synth_cells,28762
-harq_combiner_dec_held,timed_endpoints,29458
-harq_combiner_dec_held,wire_length_um,3.00798e+06
+harq_combiner_dec_held,timed_endpoints,34972
+harq_combiner_dec_held,wire_length_um,3.00804e+06
 harq_combiner_dec_held_115m,bench_handoff_cycles,1971
 harq_combiner_dec_held_115m,bench_lane_rate,1
-harq_combiner_dec_held_115m,cell_area_um2,646220
+harq_combiner_dec_held_115m,cell_area_um2,646268
 harq_combiner_dec_held_115m,core_area_um2,3.44943e+06
 harq_combiner_dec_held_115m,die_area_um2,3.53206e+06
 harq_combiner_dec_held_115m,die_aspect,1.4923
 harq_combiner_dec_held_115m,excepted_endpoints,6906
 harq_combiner_dec_held_115m,exceptions,10
-harq_combiner_dec_held_115m,hold_slack_ns,0.011452
+harq_combiner_dec_held_115m,hold_slack_ns,0.011322
 harq_combiner_dec_held_115m,max_delays_ns,8.7
 harq_combiner_dec_held_115m,period_ns,8.7
 harq_combiner_dec_held_115m,power_mw,73.5841
-harq_combiner_dec_held_115m,setup_slack_ns,0.368062
+harq_combiner_dec_held_115m,setup_slack_ns,0.367709
 harq_combiner_dec_held_115m,synth_cells,28762
-harq_combiner_dec_held_115m,timed_endpoints,29458
-harq_combiner_dec_held_115m,wire_length_um,3.00798e+06
+harq_combiner_dec_held_115m,timed_endpoints,34972
+harq_combiner_dec_held_115m,wire_length_um,3.00804e+06
 harq_combiner_saturation,bench_handoff_cycles,1971
 harq_combiner_saturation,bench_lane_rate,1
-harq_combiner_saturation,cell_area_um2,616613
+harq_combiner_saturation,cell_area_um2,616698
 harq_combiner_saturation,core_area_um2,3.44943e+06
 harq_combiner_saturation,die_area_um2,3.53206e+06
 harq_combiner_saturation,die_aspect,1.4923
 harq_combiner_saturation,excepted_endpoints,6942
 harq_combiner_saturation,exceptions,10
-harq_combiner_saturation,hold_slack_ns,0.024035
+harq_combiner_saturation,hold_slack_ns,0.02402
 harq_combiner_saturation,max_delays_ns,8.7
 harq_combiner_saturation,period_ns,8.7
-harq_combiner_saturation,power_mw,71.5833
-harq_combiner_saturation,setup_slack_ns,0.171567
+harq_combiner_saturation,power_mw,71.5834
+harq_combiner_saturation,setup_slack_ns,0.171612
 harq_combiner_saturation,synth_cells,28800
-harq_combiner_saturation,timed_endpoints,29345
-harq_combiner_saturation,wire_length_um,2.96633e+06
+harq_combiner_saturation,timed_endpoints,34795
+harq_combiner_saturation,wire_length_um,2.96635e+06
 harq_combiner_spares,bench_handoff_cycles,1933
 harq_combiner_spares,bench_lane_rate,1
-harq_combiner_spares,cell_area_um2,646220
+harq_combiner_spares,cell_area_um2,646268
 harq_combiner_spares,core_area_um2,3.44943e+06
 harq_combiner_spares,die_area_um2,3.53206e+06
 harq_combiner_spares,die_aspect,1.4923
 harq_combiner_spares,excepted_endpoints,6904
 harq_combiner_spares,exceptions,10
-harq_combiner_spares,hold_slack_ns,0.011479
+harq_combiner_spares,hold_slack_ns,0.011303
 harq_combiner_spares,max_delays_ns,8.138
 harq_combiner_spares,period_ns,8.138
-harq_combiner_spares,power_mw,77.8155
+harq_combiner_spares,power_mw,77.8156
 harq_combiner_spares,setup_slack_ns,0.177889
 harq_combiner_spares,synth_cells,28800
-harq_combiner_spares,timed_endpoints,29454
-harq_combiner_spares,wire_length_um,3.00529e+06
+harq_combiner_spares,timed_endpoints,34968
+harq_combiner_spares,wire_length_um,3.00535e+06
 harq_combiner_spares_115m,bench_handoff_cycles,1971
 harq_combiner_spares_115m,bench_lane_rate,1
-harq_combiner_spares_115m,cell_area_um2,646220
+harq_combiner_spares_115m,cell_area_um2,646268
 harq_combiner_spares_115m,core_area_um2,3.44943e+06
 harq_combiner_spares_115m,die_area_um2,3.53206e+06
 harq_combiner_spares_115m,die_aspect,1.4923
 harq_combiner_spares_115m,excepted_endpoints,6904
 harq_combiner_spares_115m,exceptions,10
-harq_combiner_spares_115m,hold_slack_ns,0.011479
+harq_combiner_spares_115m,hold_slack_ns,0.011303
 harq_combiner_spares_115m,max_delays_ns,8.7
 harq_combiner_spares_115m,period_ns,8.7
 harq_combiner_spares_115m,power_mw,73.5812
-harq_combiner_spares_115m,setup_slack_ns,0.37379
+harq_combiner_spares_115m,setup_slack_ns,0.373438
 harq_combiner_spares_115m,synth_cells,28800
-harq_combiner_spares_115m,timed_endpoints,29454
-harq_combiner_spares_115m,wire_length_um,3.00529e+06
+harq_combiner_spares_115m,timed_endpoints,34968
+harq_combiner_spares_115m,wire_length_um,3.00535e+06

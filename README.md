@@ -14,16 +14,46 @@ power recovered.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0 to 1.4 are signed off** (run 24, `make release` from a clean checkout of commit 4b40700; three of its sign-off runs were killed for lack of memory and run again by hand in the same checkout, see below). **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327), but its release run from a clean checkout is open.** Release 1.5's flow changed shared stage scripts (place, tree, ECO, spare clusters) only behind settings that the other releases do not set; in run 27, a clean checkout of 5d90327 that did not finish in the session, the final DEF of releases 1.0 to 1.4 came out byte-identical to run 24's, and release 1.5's to run 26's development database, but the sign-off phase began only at the session's end and was stopped.
+**Status: releases 1.0 to 1.4 are signed off again in run 28** (layouts and sign-off inputs of commit a5a509d, in the project's build folder), with `scan_en` now timed in scan shift and the `clk_cfg`/`clk_core` edge alignment checked on every layout. Timing `scan_en` found two of its tree's buffers over their load in releases 1.0 and 1.3, so the flow gained a scan enable stage after the ECO stage: it resized two buffers in release 1.0 (and so in release 1.1, rebuilt on it) and two in release 1.3 (and so in release 1.4, rebuilt on it), and left release 1.2's layout byte for byte as it was. The alignment check shows that releases 1.2 to 1.4 tolerate less than the 0.12 ns that the integration notes gave every release: 0.09 ns for release 1.2, 0.03 ns for release 1.3 and 1.4 at 8.138 ns and 0.04 ns at 8.70 ns. These are listed as misses below, and the integration notes now give each release its own figure. **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327), but it was not rebuilt with the scan enable stage, its alignment was not measured, and its release run from a clean checkout is open.**
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
-| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c | 13, again in 15, 16, 20 and 22 | SIGNOFF PASS, also with `--release` |
-| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179 | 16, again in 20 and 22 | SIGNOFF PASS, also with `--release` |
-| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d | 20, again in 22 | SIGNOFF PASS, also with `--release` |
-| 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e | 22, again in 24 | SIGNOFF PASS in both configurations, also with `--release` |
-| 1.4 | `ERROR` bit 6 `dec_held` made in nine of release 1.3's spare cells on its routed database, with Metal1 to Metal3, Via1 and Via2 changed alone (`harq_combiner_dec_held` at 8.138 ns, `harq_combiner_dec_held_115m` at 8.70 ns, one database) | 4b40700 | 24 | SIGNOFF PASS in both configurations, also with `--release` |
+| 1.0 | the design as specified up to release 1.0, with sums clamped to -128 to +127 | 06e0e7c; layout with the scan enable stage a5a509d | 13, again in 15, 16, 20, 22 and 24; 28 with the scan enable stage | SIGNOFF PASS again in run 28, also with `--release` |
+| 1.1 | release 1.0's layout with a functional ECO: sums clamped to the symmetric range -127 to +127 | c672179; on release 1.0's layout of a5a509d | 16, again in 20, 22 and 24; 28 | SIGNOFF PASS again in run 28, also with `--release` |
+| 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d (layout unchanged in a5a509d) | 20, again in 22, 24 and 28 | SIGNOFF PASS again in run 28, also with `--release` |
+| 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e; layout with the scan enable stage a5a509d | 22, again in 24; 28 with the scan enable stage | SIGNOFF PASS in both configurations again in run 28, also with `--release` |
+| 1.4 | `ERROR` bit 6 `dec_held` made in nine of release 1.3's spare cells on its routed database, with Metal1 to Metal3, Via1 and Via2 changed alone (`harq_combiner_dec_held` at 8.138 ns, `harq_combiner_dec_held_115m` at 8.70 ns, one database) | 4b40700; on release 1.3's layout of a5a509d | 24; 28 | SIGNOFF PASS in both configurations again in run 28, also with `--release` |
 | 1.5 | release 1.4's function with power changes in its RTL, synthesized and laid out anew at 8.70 ns in release 1.0's outline and pins with spare clusters (`harq_combiner_lp`) | 5d90327 | 26 (development) | every check of the sign-off command passes but the record, which only a run with `--record` writes; the release run is open (below) |
+
+
+Run 28 (`runs/28_scan_enable_alignment.rst`) signed off every configuration
+of releases 1.0 to 1.4 again, in the project's build folder, after the shift
+constraints began to time `scan_en` from its pin to every `SCE` pin, and ran
+the project's checks with the new alignment check on each database. The
+sections below keep the figures of the runs they name, which the scan
+enable stage changed only where stated here; run 28's are:
+
+| release | configuration | `--record` | `--release` | setup, func, slow | hold, func | setup, shift, slow | hold, shift | power (mW) | timed endpoints |
+|---|---|---|---|---|---|---|---|---|---|
+| 1.0 | `harq_combiner` | PASS | PASS | +0.172 | +0.043 | +3.858 | +0.024 | 71.6 | 34795 |
+| 1.1 | `harq_combiner_saturation` | PASS | PASS | +0.172 | +0.043 | +3.858 | +0.024 | 71.6 | 34795 |
+| 1.2 | `harq_combiner_122m88` | PASS | PASS | +0.245 | +0.045 | +3.247 | +0.020 | 77.1 | 34780 |
+| 1.3 | `harq_combiner_spares` | PASS | PASS | +0.178 | +0.035 | +3.897 | +0.011 | 77.8 | 34968 |
+| 1.3 | `harq_combiner_spares_115m` | PASS | PASS | +0.373 | +0.035 | +4.459 | +0.011 | 73.6 | 34968 |
+| 1.4 | `harq_combiner_dec_held` | PASS | PASS | +0.177 | +0.035 | +3.897 | +0.011 | 77.8 | 34972 |
+| 1.4 | `harq_combiner_dec_held_115m` | PASS | PASS | +0.368 | +0.035 | +4.459 | +0.011 | 73.6 | 34972 |
+
+Hold is the worse of the slow and fast corners. Timed endpoints rose by
+about 5,450 in every configuration, the `SCE` pins that `scan_en` now
+reaches. The project's checks passed on every database (`make checks`, `eco-checks`, `grade-checks`, `spares-checks`, `spares-checks-115m`, `dec-held-checks` with the changed-mask list, and `dec-held-checks-115m`), each with
+its own alignment tolerance:
+
+| release | `clk_cfg` early by at most | late by at most | tolerance stated to the chip |
+|---|---|---|---|
+| 1.0, 1.1 | 0.124 ns | 0.122 ns | 0.12 ns |
+| 1.2 | 0.090 ns | 0.150 ns | 0.09 ns (miss against 0.12) |
+| 1.3, 1.4 at 8.138 ns | 0.040 ns | 0.033 ns | 0.03 ns (miss against 0.12) |
+| 1.3, 1.4 at 8.70 ns | 0.040 ns | 0.203 ns | 0.04 ns (miss against 0.12) |
 
 Run 13 in `runs/` built release 1.0's layout with `make signoff` from a
 clean checkout with eight threads: SIGNOFF PASS, every project check
@@ -395,6 +425,38 @@ checks with the insertion limits of P1, the setup floor and the `clk_dmd`
 spare flops; the power goal, by the sign-off's figure and by counted macro
 edges; and the design review rows P1 to P5.
 
+For run 28: `scan_en` timed in scan shift with its 20 ns budget from its pin
+to every `SCE` pin at both corners, the scan enable stage that sizes its
+tree on the routed wires, the alignment check (`make clock_alignment`, with
+its two failing inputs in `make clock-alignment-bad`) in every release's
+checks, and each release's alignment tolerance in the integration notes.
+
+Run 28, open and weak:
+- Releases 1.2 to 1.4 tolerate less edge misalignment of `clk_cfg` against
+  `clk_core` at the pins than the 0.12 ns that the integration notes gave
+  every release before run 28: release 1.2 0.090 ns (hold of 4 long-code
+  mask registers at the fast corner), release 1.3 and 1.4 0.033 ns at
+  8.138 ns (setup of a long-code state clock gate's enable at the slow
+  corner, and hold of 24 mask registers under 0.12 ns) and 0.040 ns at
+  8.70 ns. The notes now state these figures, and each release's checks hold
+  its layout to them. Restoring 0.12 ns needs hold cells on those register
+  writes and a faster enable path, an ECO of those layouts that run 28 did
+  not make.
+- The scan enable stage resized two buffers of release 1.3's layout, so
+  release 1.3's base layers differ from run 24's, and release 1.4 is a
+  metal-only change of the new release 1.3 layout, not of run 24's.
+- The scan enable stage sizes at 90% of each limit on the flow's own
+  extraction, which read within 1% of the sign-off's on release 1.0's two
+  nets (314.6 against 313.3 fF); no other margin was tried.
+- The functional constraints still set input delays on `scan_en` and
+  `test_mode`, which their case analysis makes time nothing; they are an
+  input of every flow stage, so a change there would lay every release out
+  again.
+- Release 1.5 was not rebuilt with the scan enable stage, and neither its
+  shift timing with `scan_en` free nor its alignment was measured.
+- Run 28 ran in the project's build folder, not in a clean checkout, and
+  `make release` was not run.
+
 Open and weak (release 1.0, and 1.1 where the same):
 - Mutants: 29 of 30 and 19 of 20 are caught. Mutant 13 (port B enable of
   bank 3 held on) survives in sign-off and is proved equivalent to the
@@ -631,7 +693,9 @@ release 1.1 and 1.4 failure checks were made unoptimized (their optimized
 compile of the kit's SRAM model took ten minutes each). With release 1.5's
 function checks, port trace and placement, a dry run on commit 5d90327 passed
 in 34.5 minutes beside run 27's flows and a view build, which shared the
-machine's 15 cores; no dry run has timed it alone. `signoff` is a tool that the
+machine's 15 cores; no dry run has timed it alone. A dry run on commit
+1f1fc62 (run 28's constraints, stage and checks) passed in 27.8 minutes
+beside three of run 28's sign-off runs. `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
 OpenROAD, Verilator, Icarus Verilog and KLayout.
 
@@ -668,7 +732,8 @@ Other targets:
 | `make final` | the flow to the routed, filled database and GDS |
 | `make views` | hand-off views (below) |
 | `make proofs` | the formal proofs behind the mutant results |
-| `make checks` | the project's own checks (skew, insertion, offsets, hold-buffer area, utilization, TopMetal2 spacing, scan shift, four-state reset, clock slew) |
+| `make checks` | the project's own checks (skew, insertion, offsets, hold-buffer area, utilization, TopMetal2 spacing, scan shift, four-state reset, clock slew, and the `clk_cfg`/`clk_core` alignment on the sign-off's parasitics) |
+| `make clock-alignment-bad` | the alignment check with a stated tolerance of 5.0 ns and with no sign-off parasitics, each of which must fail it |
 | `make model` | the Murphi models, outside CI; needs the distribution's `rumur` |
 | `make synth`, `make place`, `make groute` | flow stages |
 
