@@ -695,7 +695,8 @@ function checks, port trace and placement, a dry run on commit 5d90327 passed
 in 34.5 minutes beside run 27's flows and a view build, which shared the
 machine's 15 cores; no dry run has timed it alone. A dry run on commit
 1f1fc62 (run 28's constraints, stage and checks) passed in 27.8 minutes
-beside three of run 28's sign-off runs. `signoff` is a tool that the
+beside three of run 28's sign-off runs, and one on commit 8eb1814 in 18.8
+minutes alone on the machine. `signoff` is a tool that the
 project needs; it is installed on the build machine, as are Yosys,
 OpenROAD, Verilator, Icarus Verilog and KLayout.
 
