@@ -390,9 +390,10 @@ N/4 - 1 alone.  With ``readout`` = 2 every sum of the process is then set to
 From the cycle in which the last value of a subpacket is taken on the
 demodulator port to the transfer of ``dec_last`` of its readout, at most
 191,000 ``clk_core`` cycles pass (one slot) while the decoder holds
-``dec_ready`` at 1 and no reset occurs, provided that the readouts still to be
-made for the descriptors ahead of its own total at most 100,000 words when
-that value is taken.  The design plan derives this limit (Budgets).
+``dec_ready`` at 1 and no reset occurs, provided that, when that value is
+taken, the readouts still to be made for the descriptors ahead of its own
+total at most 100,000 words and at most 127 of those descriptors lose their
+subpackets.  The design plan derives this limit (Budgets).
 
 Throughput
 ----------
@@ -406,8 +407,8 @@ descriptor ahead of time.  The counters ``VALUES`` and ``AVAIL_CYCLES`` give
 the measured rate as ``VALUES / (LANES x AVAIL_CYCLES)`` values per lane per
 cycle.  With LANES = 2 the second cycle of a subpacket's last word is counted
 only when the next subpacket's start word and its descriptor already wait, so
-a subpacket of n words on its own counts 2n - 1 cycles (16 values in 7 cycles
-for n = 4).
+a subpacket of n words on its own, all of them waiting in the FIFO, counts
+2n - 1 cycles (16 values in 7 cycles for n = 4).
 
 Requests on one resource
 ------------------------
@@ -565,11 +566,12 @@ shared signal change except on its own clock.
      - outcome
    * - ``rst_dmd_n`` alone
      - ``dmd_ready`` falls at once.  The FIFO is emptied; words not yet
-       combined are lost.  A subpacket whose start word has been taken and
-       whose last word has not ends with ``ERROR.subpacket_cut``.  The values
-       of the words already taken are added and stay, and its readout, if
-       requested, is still made.  Words are then dropped up to the next start
-       flag without an error bit, and pairing re-aligns by sequence number.  Descriptors, sums,
+       combined are lost.  A subpacket whose start word the combiner has
+       taken from the FIFO, and whose last word it has not, ends with
+       ``ERROR.subpacket_cut``.  The values of the words that it has taken
+       are added and stay, and its readout, if requested, is still made.
+       Words are then dropped up to the next start flag without an error
+       bit, and pairing re-aligns by sequence number.  Descriptors, sums,
        long-code settings and readouts are kept.
    * - ``rst_core_n`` alone
      - ``desc_ready``, ``dec_valid`` fall at once, and ``dmd_ready`` within 3

@@ -308,7 +308,7 @@ Budgets
        process and the next, and two clears of the process of about 68
        cycles each (one after a readout that clears, one for
        ``new_packet``).  Each of at most 127 descriptors that have lost their
-       subpackets (interface specification, Pairing) adds a clear of about
+       subpackets (interface specification, Readout) adds a clear of about
        70 cycles.  Against one slot, R = 191,000 - 545 - 524 x 150 -
        127 x 70 = 102,965 words, which the interface specification rounds
        down to 100,000 (195 readouts of N = 2048).  The 2,965 cycles left
