@@ -144,8 +144,9 @@ pins and the abstract's pins are release 1.0's.  What differs from release
      - 0.095% at 122.88 MHz, 0.089% at 115 MHz
    * - LEF
      - release 1.0's pins
-     - the same 276 pins; obstructions of its own routing  ``make
-spares-views`` builds the views of release 1.3 into
+     - the same 276 pins; obstructions of its own routing
+
+``make spares-views`` builds the views of release 1.3 into
 ``build/harq_combiner_spares/views/`` with the names of release 1.0's; its
 timing models and standalone constraints are written with the grade's
 constraints, and the models hold at 115 MHz as well, since no arc depends on
