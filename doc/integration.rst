@@ -350,8 +350,9 @@ slack of those back, and an early edge from the other two.  The two edges
 must arrive within each release's tolerance below of each other at the pins.
 Each figure is the least of those four slacks over every path between the two
 clocks at both corners, measured on the release's final layout with the
-sign-off command's parasitics in run 28, and the project's check
-clock_alignment holds each layout to it (implementation checks).
+sign-off command's parasitics in run 28 (release 1.5 in run 29), and the
+project's check clock_alignment holds each layout to it (implementation
+checks).
 
 .. list-table::
    :header-rows: 1
@@ -388,14 +389,17 @@ clock_alignment holds each layout to it (implementation checks).
      - 0.040, hold into the long-code masks
      - 0.203, hold into ``s_axi_rdata``
      - 0.04
+   * - 1.5, 8.70 ns
+     - 0.135, hold into the long-code masks
+     - 0.199, hold into ``s_axi_rdata``
+     - 0.12
 
 Releases 1.2 to 1.4 tolerate less than release 1.0's 0.12 ns, the figure
 that these notes gave for every release until run 28.  Their tightest paths
 are the register writes into the long-code masks, with 24 endpoints under
 0.12 ns of hold slack at the fast corner in releases 1.3 and 1.4 and 4 in release 1.2,
 and in releases 1.3 and 1.4 at 8.138 ns the enable of a long-code state clock gate,
-0.033 ns inside its setup at the slow corner.  Release 1.5's layout has not
-been measured.
+0.033 ns inside its setup at the slow corner.
 
 ``clk_dmd`` is asynchronous.  Its only paths into the other domains are Gray
 pointers and reset flags into two-stage synchronizers, so the chip needs no

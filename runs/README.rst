@@ -271,6 +271,15 @@ it come from extracted parasitics.
      - 0
      - 0
      - 616,118 (1.0), 616,698 (1.1), 636,753 (1.2), 646,268 (1.3, 1.4)
+   * - 29
+     - 3986199, release 1.5 (build folder)
+     - sign-off without the record
+     - 0.281
+     - 0
+     - 0.041
+     - 0
+     - 0
+     - 629,479
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -314,4 +323,7 @@ from a clean checkout; its sign-off phase was stopped with the session.  Run 28
 timed ``scan_en`` in scan shift, which added the scan enable stage to the
 flow and resized two ``scan_en`` buffers in releases 1.0 and 1.3, and
 measured the ``clk_cfg`` to ``clk_core`` alignment that each release
-tolerates; it ran in the project's build folder.
+tolerates; it ran in the project's build folder.  Run 29 rebuilt release 1.5
+with the scan enable stage: its sign-off failed the fanout of one ECO drive
+buffer on the ``scan_en`` tree in shift, and its macro power figure read as
+in run 26.
