@@ -3,6 +3,14 @@ source flow/util.tcl
 set build $::env(FLOW_BUILD)
 set_thread_count $::env(FLOW_THREADS)
 
+# a release's settings for this stage alone (FLOW_ECO_SETTINGS in flow.mk)
+set eco_mend_at_driver 0
+if {[info exists ::env(FLOW_ECO_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_ECO_SETTINGS) {
+        source $settings_file
+    }
+}
+
 read_db $build/8_route.odb
 read_corners
 set_wire_model
@@ -53,6 +61,46 @@ proc buffer_driver {pin master name} {
     set net [get_nets -of_objects $pin]
     insert_buffer -net [get_full_name $net] -buffer_cell $master -location [pin_place [sta::sta_to_db_pin $pin]] \
         -buffer_name $name -net_name ${name}_net
+}
+
+# Capacitance and slew misses.  A driver over its capacitance limit, or
+# whose own output misses the slew limit, drives its net through a strong
+# buffer beside it.  A load pin that misses its slew limit gets a buffer in
+# front of it.  With eco_mend_at_driver set, the buffer at a driver serves
+# every load of its net, so the net's loads get no buffers of their own,
+# and an antenna diode is never buffered: a buffer in front of it would take
+# the diode off the net it guards and count against its driver's fanout.
+# Release 1.5 sets it; releases 1.0 to 1.4 keep their layouts, which were
+# made without it.
+# Returns the number of buffers.
+proc mend_electrical {prefix} {
+    global eco_drive_buffer antenna_diode eco_mend_at_driver
+    set fixed 0
+    foreach pin [electrical_misses -max_capacitance] {
+        buffer_driver $pin $eco_drive_buffer ${prefix}_[incr fixed]
+    }
+    set misses [electrical_misses -max_slew]
+    set driven {}
+    foreach pin $misses {
+        if {$eco_mend_at_driver && [get_property $pin direction] eq "output"} {
+            dict set driven [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    foreach pin $misses {
+        set net [get_nets -of_objects $pin]
+        if {[get_property $pin direction] eq "output"} {
+            buffer_driver $pin $eco_drive_buffer ${prefix}_[incr fixed]
+        } elseif {[dict exists $driven [get_full_name $net]]} {
+            puts "[get_full_name $pin]: slew mended at its net's driver"
+        } elseif {$eco_mend_at_driver && [get_property [get_cells -of_objects $pin] ref_name] eq $antenna_diode} {
+            puts "[get_full_name $pin]: antenna diode, not buffered"
+        } else {
+            insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell $eco_drive_buffer \
+                -location [pin_place [sta::sta_to_db_pin $pin]] \
+                -buffer_name ${prefix}_[incr fixed] -net_name ${prefix}_net_$fixed
+        }
+    }
+    return $fixed
 }
 
 # downsizing keeps the setup floor, and leaves the clock network, the hold
@@ -141,20 +189,7 @@ proc recover_power_off_critical {} {
 
     # the recovery can leave a driver over its limits or a path below its
     # margin, which buffering and sizing then lift
-    set fixed 0
-    foreach pin [electrical_misses -max_capacitance] {
-        buffer_driver $pin $eco_drive_buffer eco_recover_drive_[incr fixed]
-    }
-    foreach pin [electrical_misses -max_slew] {
-        if {[get_property $pin direction] eq "output"} {
-            buffer_driver $pin $eco_drive_buffer eco_recover_drive_[incr fixed]
-        } else {
-            set net [get_nets -of_objects $pin]
-            insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell $eco_drive_buffer \
-                -location [pin_place [sta::sta_to_db_pin $pin]] \
-                -buffer_name eco_recover_drive_[incr fixed] -net_name eco_recover_drive_net_$fixed
-        }
-    }
+    set fixed [mend_electrical eco_recover_drive]
     if {[worst_slack -max] < $margin} {
         repair_timing -setup -setup_margin $margin -skip_buffer_removal
     }
@@ -208,20 +243,7 @@ if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin && !$electrical && 
         }
         puts [format "%s early by %.3f ns, %d buffers ahead" [$top getName] [expr {-$miss}] $step]
     }
-    set fixed 0
-    foreach pin [electrical_misses -max_capacitance] {
-        buffer_driver $pin $eco_drive_buffer eco_drive_[incr fixed]
-    }
-    foreach pin [electrical_misses -max_slew] {
-        if {[get_property $pin direction] eq "output"} {
-            buffer_driver $pin $eco_drive_buffer eco_drive_[incr fixed]
-        } else {
-            set net [get_nets -of_objects $pin]
-            insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell $eco_drive_buffer \
-                -location [pin_place [sta::sta_to_db_pin $pin]] \
-                -buffer_name eco_drive_[incr fixed] -net_name eco_drive_net_$fixed
-        }
-    }
+    set fixed [mend_electrical eco_drive]
     puts "$fixed buffers for slew and capacitance"
     if {$setup < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal

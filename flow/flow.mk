@@ -19,7 +19,9 @@ FLOW_SCHEDULE ?= flow/skew_schedule.csv
 FLOW_GRADE_SETTINGS ?=
 # a speed grade's pins come from release 1.0's placed database
 FLOW_PIN_SOURCE ?=
-export FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_SCHEDULE FLOW_GRADE_SETTINGS FLOW_PIN_SOURCE
+# a release's settings for the ECO stage alone, which it reads after the rest
+FLOW_ECO_SETTINGS ?=
+export FLOW_FUNC_SDC FLOW_SHIFT_SDC FLOW_SCHEDULE FLOW_GRADE_SETTINGS FLOW_PIN_SOURCE FLOW_ECO_SETTINGS
 
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_HASHES := $(FLOW_BUILD)/hashes
@@ -70,7 +72,8 @@ $(eval $(call flow_hashed,cts,$(FLOW_BUILD)/5_scan.odb flow/cts.tcl $(FLOW_FUNC_
 $(eval $(call flow_hashed,groute,$(FLOW_BUILD)/6_cts.odb flow/groute.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
 $(eval $(call flow_hashed,route,$(FLOW_BUILD)/7_groute.odb flow/route.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,extract_route,$(FLOW_BUILD)/8_route.odb flow/extract.tcl $(FLOW_COMMON)))
-$(eval $(call flow_hashed,eco,$(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON)))
+$(eval $(call flow_hashed,eco,$(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/8_route_slow.spef flow/eco.tcl $(FLOW_FUNC_SDC) $(FLOW_COMMON) \
+	$(FLOW_ECO_SETTINGS)))
 $(eval $(call flow_hashed,extract_eco,$(FLOW_BUILD)/9_eco.odb flow/extract.tcl $(FLOW_COMMON)))
 $(eval $(call flow_hashed,scan_enable,$(FLOW_BUILD)/9_eco.odb $(FLOW_BUILD)/9_eco_slow.spef flow/scan_enable.tcl \
 	$(FLOW_SHIFT_SDC) $(FLOW_COMMON)))

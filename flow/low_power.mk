@@ -18,13 +18,14 @@ lp-bench: lp-src
 
 # the release's stages, run in its own build folder with release 1.0's
 # constraints and synthesis settings, release 1.3's spare settings and its own
-# tree and schedule; the pins are release 1.0's
+# tree, schedule and ECO settings; the pins are release 1.0's
 LP_BUILD := build/$(DESIGN)_lp
 LP_SETTINGS := flow/spares.tcl flow/low_power.tcl
 LP_SCHEDULE := flow/skew_schedule_lp.csv
 LP_FLOW := FLOW_DESIGN=eco/low_power/design.json FLOW_BUILD=$(LP_BUILD) FLOW_FUNC_SDC=sdc/func.sdc \
 	FLOW_SHIFT_SDC=sdc/shift.sdc FLOW_SCHEDULE=$(LP_SCHEDULE) FLOW_GRADE_SETTINGS="$(LP_SETTINGS)" \
-	FLOW_TABLE=lp FLOW_README_IMAGE=runs/layout_lp.png FLOW_PIN_SOURCE=$(FLOW_BUILD)/4_place.odb
+	FLOW_TABLE=lp FLOW_README_IMAGE=runs/layout_lp.png FLOW_PIN_SOURCE=$(FLOW_BUILD)/4_place.odb \
+	FLOW_ECO_SETTINGS=flow/low_power_eco.tcl
 
 LP_TARGETS := synth floorplan place timing scan cts groute route eco final image views check-floor \
 	clocking-table readme-image
