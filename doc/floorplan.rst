@@ -432,12 +432,18 @@ the antenna check is clean, three times at most.  The ECO stage reads the
 routed design with its extracted parasitics and repairs only where setup or
 hold slack is under 0.02 ns at either corner, where an electrical limit
 fails, or where a macro's clock arrives more than 0.10 ns earlier than the
-skew schedule plans.  A driver over its capacitance limit gets an
-``sg13g2_buf_8`` beside it that drives its loads, and an input over its slew
-limit gets one beside that pin.  It then routes the changed nets again, which makes the
-router go over the whole design.  These repairs hold ``scan_en`` at 0, as
-the functional constraints do, so they leave its tree alone.  The scan
-enable stage therefore reads the ECO stage's database with its extracted
+skew schedule plans.  A driver over its capacitance limit, or whose output
+misses its slew limit, gets an ``sg13g2_buf_8`` beside it that drives its
+loads, and an input over its slew limit gets one beside that pin.  Release
+1.5's settings for this stage alone (``flow/low_power_eco.tcl``) mend a net
+whose driver misses at the driver only: its load pins get no buffers of
+their own and no antenna diode gets one, so that no drive buffer drives a
+buffer for each of its loads.  Releases 1.0 to 1.4 keep the layouts made
+without that setting.  The stage then routes the changed nets again, which
+makes the router go over the whole design.  These repairs hold ``scan_en``
+at 0, as the functional constraints do, so they time none of its paths,
+though they mend slew and capacitance misses on its tree's nets as on any
+other.  The scan enable stage therefore reads the ECO stage's database with its extracted
 parasitics and the shift constraints, in which ``scan_en`` is timed, and
 gives each buffer of the ``scan_en`` tree whose net loads more than 90% of
 its capacitance limit at the slow corner, or whose loads miss their slew

@@ -280,6 +280,15 @@ it come from extracted parasitics.
      - 0
      - 0
      - 629,479
+   * - 30
+     - fa4f6da, release 1.5 (build folder)
+     - sign-off with the record
+     - 0.281
+     - 0
+     - 0.041
+     - 0
+     - 0
+     - 629,272
 
 Runs 04 and 05 read the same layout: 04 is the first sign-off run, whose
 configuration faults were then fixed, and 05 the run after those fixes, with
@@ -326,4 +335,7 @@ measured the ``clk_cfg`` to ``clk_core`` alignment that each release
 tolerates; it ran in the project's build folder.  Run 29 rebuilt release 1.5
 with the scan enable stage: its sign-off failed the fanout of one ECO drive
 buffer on the ``scan_en`` tree in shift, and its macro power figure read as
-in run 26.
+in run 26.  Run 30 rebuilt every release in a new build folder with release
+1.5's ECO stage mending electrical misses at the driver: release 1.5 gave
+SIGNOFF PASS with ``--record``, and four other configurations passed with
+their records unchanged.

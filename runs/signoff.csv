@@ -63,6 +63,22 @@ harq_combiner_dec_held_115m,setup_slack_ns,0.367709
 harq_combiner_dec_held_115m,synth_cells,28762
 harq_combiner_dec_held_115m,timed_endpoints,34972
 harq_combiner_dec_held_115m,wire_length_um,3.00804e+06
+harq_combiner_lp,bench_handoff_cycles,1971
+harq_combiner_lp,bench_lane_rate,1
+harq_combiner_lp,cell_area_um2,629272
+harq_combiner_lp,core_area_um2,3.44943e+06
+harq_combiner_lp,die_area_um2,3.53206e+06
+harq_combiner_lp,die_aspect,1.4923
+harq_combiner_lp,excepted_endpoints,6974
+harq_combiner_lp,exceptions,10
+harq_combiner_lp,hold_slack_ns,0.041356
+harq_combiner_lp,max_delays_ns,8.7
+harq_combiner_lp,period_ns,8.7
+harq_combiner_lp,power_mw,42.8942
+harq_combiner_lp,setup_slack_ns,0.281262
+harq_combiner_lp,synth_cells,27958
+harq_combiner_lp,timed_endpoints,35435
+harq_combiner_lp,wire_length_um,2.97117e+06
 harq_combiner_saturation,bench_handoff_cycles,1971
 harq_combiner_saturation,bench_lane_rate,1
 harq_combiner_saturation,cell_area_um2,616698

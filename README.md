@@ -14,7 +14,7 @@ power recovered.
 
 ![layout](runs/layout.png)
 
-**Status: releases 1.0 to 1.4 are signed off again in run 28** (layouts and sign-off inputs of commit a5a509d, in the project's build folder), with `scan_en` now timed in scan shift and the `clk_cfg`/`clk_core` edge alignment checked on every layout. Timing `scan_en` found two of its tree's buffers over their load in releases 1.0 and 1.3, so the flow gained a scan enable stage after the ECO stage: it resized two buffers in release 1.0 (and so in release 1.1, rebuilt on it) and two in release 1.3 (and so in release 1.4, rebuilt on it), and left release 1.2's layout byte for byte as it was. The alignment check shows that releases 1.2 to 1.4 tolerate less than the 0.12 ns that the integration notes gave every release: 0.09 ns for release 1.2, 0.03 ns for release 1.3 and 1.4 at 8.138 ns and 0.04 ns at 8.70 ns. These are listed as misses below, and the integration notes now give each release its own figure. **Release 1.5 is laid out and meets its power goal in development (run 26, commit 5d90327). Rebuilt with the scan enable stage in run 29 (commit 3986199's flow, in the project's build folder), it fails the sign-off's electrical check in shift: one ECO drive buffer on the `scan_en` tree drives ten loads against a limit of 8, which no run had timed before `scan_en` was. Its alignment tolerance is 0.135 ns, and its release run from a clean checkout is open.**
+**Status: releases 1.0 to 1.4 are signed off again in run 28** (layouts and sign-off inputs of commit a5a509d, in the project's build folder), with `scan_en` now timed in scan shift and the `clk_cfg`/`clk_core` edge alignment checked on every layout. Timing `scan_en` found two of its tree's buffers over their load in releases 1.0 and 1.3, so the flow gained a scan enable stage after the ECO stage: it resized two buffers in release 1.0 (and so in release 1.1, rebuilt on it) and two in release 1.3 (and so in release 1.4, rebuilt on it), and left release 1.2's layout byte for byte as it was. The alignment check shows that releases 1.2 to 1.4 tolerate less than the 0.12 ns that the integration notes gave every release: 0.09 ns for release 1.2, 0.03 ns for release 1.3 and 1.4 at 8.138 ns and 0.04 ns at 8.70 ns. These are listed as misses below, and the integration notes now give each release its own figure. **Release 1.5 gives SIGNOFF PASS with `--record` in run 30** (commit fa4f6da's flow, in a new, empty project build folder): its ECO stage now mends a net whose driver misses at the driver alone, so no drive buffer drives a buffer for each of its loads, and the fanout check in scan shift passes at every corner. It meets its power goal (run 26's development figures, see below), its alignment tolerance is 0.135 ns (run 29), and its release run from a clean checkout (`make release`, with `--release`) is open.
 
 | release | what it is | commit | run | verdict |
 |---|---|---|---|---|
@@ -23,7 +23,7 @@ power recovered.
 | 1.2 | the 122.88 MHz grade (`harq_combiner_122m88`): release 1.1's function laid out anew at 8.138 ns, in release 1.0's outline and with its pins | 428e35d (layout unchanged in a5a509d) | 20, again in 22, 24 and 28 | SIGNOFF PASS again in run 28, also with `--release` |
 | 1.3 | release 1.2's netlist laid out again with 32 clusters of spare cells (`harq_combiner_spares` at 8.138 ns, `harq_combiner_spares_115m` at 8.70 ns, one database) | 467539b, sign-off recipe of 500788e; layout with the scan enable stage a5a509d | 22, again in 24; 28 with the scan enable stage | SIGNOFF PASS in both configurations again in run 28, also with `--release` |
 | 1.4 | `ERROR` bit 6 `dec_held` made in nine of release 1.3's spare cells on its routed database, with Metal1 to Metal3, Via1 and Via2 changed alone (`harq_combiner_dec_held` at 8.138 ns, `harq_combiner_dec_held_115m` at 8.70 ns, one database) | 4b40700; on release 1.3's layout of a5a509d | 24; 28 | SIGNOFF PASS in both configurations again in run 28, also with `--release` |
-| 1.5 | release 1.4's function with power changes in its RTL, synthesized and laid out anew at 8.70 ns in release 1.0's outline and pins with spare clusters (`harq_combiner_lp`) | 5d90327; with the scan enable stage 3986199 | 26 (development); 29 with the scan enable stage | run 26: every check of the sign-off command passes but the record, which only a run with `--record` writes; run 29: electrical fails (fanout of one `scan_en` ECO buffer in shift); the release run is open (below) |
+| 1.5 | release 1.4's function with power changes in its RTL, synthesized and laid out anew at 8.70 ns in release 1.0's outline and pins with spare clusters (`harq_combiner_lp`) | 5d90327; with the scan enable stage 3986199; ECO mended at the driver fa4f6da | 26 (development); 29 with the scan enable stage; 30 | SIGNOFF PASS with `--record` in run 30; the release run is open (below) |
 
 
 Run 28 (`runs/28_scan_enable_alignment.rst`) signed off every configuration
@@ -168,8 +168,9 @@ synthesizes it at 8.70 ns with release 1.0's settings and lays it out in
 release 1.0's floorplan with its pins and release 1.3's spare grid (two
 clusters give a flop to `clk_dmd`), with a lighter tree (`sg13g2_buf_4`
 leaves, repeaters every 600 um), large clock gates cloned beside their
-sinks, gated subtrees balanced, and downsizing after routing held to a
-0.087 ns setup floor. The locked bench passes unchanged and every port
+sinks, gated subtrees balanced, downsizing after routing held to a
+0.087 ns setup floor, and the ECO stage's electrical misses mended at the
+driver. The locked bench passes unchanged and every port
 matches release 1.4's on every bench run (`make lp-trace`). Run 26 made the
 development layout (`runs/26_lp_layout.rst`).
 
@@ -319,8 +320,10 @@ checks'. The release run from a clean checkout is open (see below).
 Run 29 (`runs/29_release_1_5_scan_enable.rst`) laid the release out again
 with the scan enable stage, which resized one `scan_en` buffer. Its
 figures equal the table's but for the shift setup floor (+3.320 ns) and the
-cell area (629,479 um2), and its electrical check fails in shift (see Runs
-28 and 29, open and weak).
+cell area (629,479 um2). Run 30 (`runs/30_release_1_5_mend_at_driver.rst`)
+laid it out again with the ECO stage mending electrical misses at the
+driver (`flow/low_power_eco.tcl`) and gave SIGNOFF PASS with `--record`:
+setup +0.281 ns, hold +0.041 ns, 42.89 mW, cell area 629,272 um2.
 
 | target | specification or plan | release 1.4 at 8.70 ns | release 1.5 |
 |---|---|---|---|
@@ -436,7 +439,7 @@ tree on the routed wires, the alignment check (`make clock_alignment`, with
 its two failing inputs in `make clock-alignment-bad`) in every release's
 checks, and each release's alignment tolerance in the integration notes.
 
-Runs 28 and 29, open and weak:
+Runs 28 to 30, open and weak:
 - Releases 1.2 to 1.4 tolerate less edge misalignment of `clk_cfg` against
   `clk_core` at the pins than the 0.12 ns that the integration notes gave
   every release before run 28: release 1.2 0.090 ns (hold of 4 long-code
@@ -457,16 +460,21 @@ Runs 28 and 29, open and weak:
   `test_mode`, which their case analysis makes time nothing; they are an
   input of every flow stage, so a change there would lay every release out
   again.
-- Release 1.5, rebuilt with the scan enable stage in run 29, fails the
-  sign-off's electrical check in shift at every corner:
-  `eco_drive_1119009` (`sg13g2_buf_8`) drives ten loads against a fanout
-  limit of 8. The ECO stage buffered each of the ten loads of one `scan_en`
-  tree buffer for slew and then buffered that driver's output, and the
-  scan enable stage sizes for capacitance and slew alone. The fix (sizing
-  the driver in the ECO stage) is release 1.5's work and was not made. Its
-  shift timing meets (hold +0.041 ns, shift output hold +0.044 ns), and it
-  tolerates 0.135 ns of `clk_cfg` edge misalignment, so it meets the
-  0.12 ns stated.
+- Release 1.5's ECO stage mends a net whose driver misses its slew or
+  capacitance limit at the driver alone and buffers no antenna diode
+  (`flow/low_power_eco.tcl`); releases 1.0 to 1.4 keep the stage's older
+  way, which buffers each load pin that misses, because release 1.2's
+  stage would otherwise skip four such pins and change a signed-off
+  layout. The scan enable stage sizes for capacitance and slew alone, not
+  for fanout. Release 1.5 tolerates 0.135 ns of `clk_cfg` edge
+  misalignment (run 29), so it meets the 0.12 ns stated.
+- Run 30 ran in the project's build folder, not in a clean checkout, and
+  did not run `make signoff` in one piece: the flows ran as targets of
+  their own and the sign-off runs by a script with the recipe's command.
+  `harq_combiner`, `harq_combiner_122m88` (whose first run started before
+  its frozen reference existed) and `harq_combiner_dec_held` have no
+  result from run 30; the other five configurations gave SIGNOFF PASS with
+  their rows in `runs/signoff.csv` unchanged or, for release 1.5, new.
 - The sign-off command's macro power was tried again on run 29's layout
   with version 1.6d: 12.64 mW as in run 26, so the `tool:` row stays.
 - Run 28 ran in the project's build folder, not in a clean checkout, and
@@ -610,9 +618,9 @@ Release 1.5, open and weak:
 - The release run is open: `make release` in one clean checkout, with all
   eight configurations signed off with and without the release bars and
   the release's checks, has not finished (run 27,
-  `runs/27_release_1_5.rst`), so the figures above are the development
-  layout's (run 26) and no sign-off row of `harq_combiner_lp` is in
-  `runs/signoff.csv`. With `make -j3`, the three other flows held every job
+  `runs/27_release_1_5.rst`), so the table's figures are the development
+  layout's (run 26); `runs/signoff.csv` holds run 30's `--record` row of
+  `harq_combiner_lp`, from the project's build folder. With `make -j3`, the three other flows held every job
   slot from release 1.0's clock tree until the grade finished, which
   delayed release 1.0, the ECO of release 1.1 and the sign-off phase to the
   session's end; the flows of all six releases finished, with release 1.0
