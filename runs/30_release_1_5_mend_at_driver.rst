@@ -85,6 +85,14 @@ run were still running when the session's results were committed, and
 ``harq_combiner_dec_held``'s run was stopped to give release 1.5's run its
 slot; none of the three has a result from this run.
 
+``make lp-checks`` on release 1.5's final database passed every check:
+skew 0.286 ns, latest insertion 1.924 ns, ``clk_core`` mean 1.763 ns and
+east registers 1.440 ns at slow, offsets within 86 ps, 415 hold cells
+(1.08%), utilization 52.25% / 55.94%, scan shift through 10 chains and
+5,348 flops, the reset simulation on both netlists, alignment 0.135 ns early
+and 0.199 ns late, the spare check and the setup floor (0.281 ns func,
+3.321 ns shift).
+
 Not checked
 -----------
 
@@ -104,8 +112,6 @@ Not checked
   database, its frozen reference, was written, and failed ``frozen`` for
   that reason alone (``there is no file build/harq_combiner/final.odb``);
   it was run again.
-- ``make lp-checks``, the project's checks on release 1.5, was started
-  after its sign-off; see the README for whether it finished.
 - ``make release`` and the ``--release`` runs were not run, and a dry run
   of ``.ci/run`` on a clean clone of fa4f6da passed in 106 minutes beside
   this run's flows and sign-off runs (niced), against an aim of 20.

@@ -323,7 +323,8 @@ figures equal the table's but for the shift setup floor (+3.320 ns) and the
 cell area (629,479 um2). Run 30 (`runs/30_release_1_5_mend_at_driver.rst`)
 laid it out again with the ECO stage mending electrical misses at the
 driver (`flow/low_power_eco.tcl`) and gave SIGNOFF PASS with `--record`:
-setup +0.281 ns, hold +0.041 ns, 42.89 mW, cell area 629,272 um2.
+setup +0.281 ns, hold +0.041 ns, 42.89 mW, cell area 629,272 um2; `make
+lp-checks` passed every project check on that layout.
 
 | target | specification or plan | release 1.4 at 8.70 ns | release 1.5 |
 |---|---|---|---|
